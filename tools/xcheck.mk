@@ -24,8 +24,12 @@ xcheck-netlist:
 xcheck-bad:
 	$(XCHECK_RUN) fault $(XCHECK_BUILD)/fault --cells $(XCHECK_CELLS) -- $(XCHECK_SIM)
 
+# The share at synthesis, and in the routed netlist after repair, hold buffers and the tree
+SLVT_FINAL ?= $(LAYOUT_DIR)/final.v
+
 slvt:
 	python3 scripts/slvt_share.py $(SLVT_INPUT)
+	python3 scripts/slvt_share.py $(SLVT_FINAL)
 
 slvt-bad:
 	tests/cases/slvt_share/run.sh
