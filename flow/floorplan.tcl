@@ -86,17 +86,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set tap_estimate [expr {$free_rows * (2 + ceil($width / (2 * $tap_pitch))) * $tap_area}]
 }
 
-set margin 2.16
-set die_width [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
+# The die, which chip integration reserves, holds the same ratio as the core. The margins at top
+# and bottom stay at 2.16 um (8 rows), the least step that keeps the rows on the M2 and M4 track
+# patterns, and the side margins take what is left of 1.5 times the width, in whole sites.
+set margin_y 2.16
+set die_height [expr {$height + 2 * $margin_y}]
+set margin_x [expr {0.054 * round(($die_height / $aspect - $width) / 2 / 0.054)}]
+if {$margin_x < 0.5} {
+  error [format "side margins of %.3f um leave no room for the pins" $margin_x]
+}
+set die_width [expr {$width + 2 * $margin_x}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 source $platform/openRoad/make_tracks.tcl
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.1f um2" $cell_area $macro_area $tap_estimate]
-puts [format "floorplan: core %.3f x %.3f um (height/width %.4f), die %.3f x %.3f um" \
-  $width $height [expr {$height / $width}] $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um (height/width %.4f), die %.3f x %.3f um (height/width %.4f)" \
+  $width $height [expr {$height / $width}] $die_width $die_height [expr {$die_height / $die_width}]]
 puts [format "floorplan: expected utilization %.2f%%" \
   [expr {100.0 * ($cell_area + $macro_area + $tap_estimate) / ($width * $height)}]]
 

@@ -15,8 +15,9 @@ set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/
 
 set aspect 1.5
 set aspect_tolerance 0.01
+set die_aspect_tolerance 0.001
 set utilization 66.0
-set utilization_tolerance 1.0
+set utilization_tolerance 0.5
 set halo_limit 1.0
 set chains 48
 set top_level 7
@@ -134,7 +135,7 @@ proc covered_area {target boxes} {
 
 # Each item runs in a scope of its own, with the settings above.
 proc evaluate {item script} {
-  set shared {placed floorplan placed_def floorplan_def flow_dir aspect aspect_tolerance utilization
+  set shared {placed floorplan placed_def floorplan_def flow_dir aspect aspect_tolerance die_aspect_tolerance utilization
               utilization_tolerance halo_limit chains top_level channel_limit}
   if {[catch {apply [list {} "global [join $shared]\n$script"]} message]} {
     report $item 0 "cannot be evaluated: $message"
@@ -168,6 +169,18 @@ evaluate outline {
       $width $height $ratio $aspect [expr {100 * $aspect_tolerance}]]
 }
 
+# The die is the outline that chip integration reserves, so its own ratio is held tighter.
+evaluate die {
+  need $placed placed
+  lassign [box_of [$placed getDieArea]] left bottom right top
+  set width [microns $placed [expr {$right - $left}]]
+  set height [microns $placed [expr {$top - $bottom}]]
+  set ratio [expr {$height / $width}]
+  report die [expr {abs($ratio / $aspect - 1.0) <= $die_aspect_tolerance}] \
+    [format "die %.3f x %.3f um (%.1f um2), height %.4f times the width (%.1f within %.1f%%)" \
+      $width $height [expr {$width * $height}] $ratio $aspect [expr {100 * $die_aspect_tolerance}]]
+}
+
 # utilization at the first floorplan
 evaluate utilization {
   need $floorplan "first floorplan"
@@ -192,7 +205,7 @@ evaluate utilization {
   }
   set used [expr {100.0 * ($area(cells) + $area(taps) + $area(macros)) / $core}]
   report utilization [expr {abs($used - $utilization) <= $utilization_tolerance}] \
-    [format "%.2f%% (cells %.1f, taps %.1f, macros %.1f um2 over a core of %.1f um2; %.0f%% within %.0f point)" \
+    [format "%.2f%% (cells %.1f, taps %.1f, macros %.1f um2 over a core of %.1f um2; %.0f%% within %.1f point)" \
       $used $area(cells) $area(taps) $area(macros) $core $utilization $utilization_tolerance]
 }
 

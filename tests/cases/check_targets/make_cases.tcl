@@ -1,4 +1,4 @@
-# Writes good.def and wrong_edge.def for the target check (tclsh make_cases.tcl [FOLDER])
+# Writes good.def, wrong_edge.def and equal_margins.def for the target check (tclsh make_cases.tcl [FOLDER])
 
 set folder [expr {$argc ? [lindex $argv 0] : [file dirname [info script]]}]
 
@@ -11,15 +11,14 @@ set chain_length 6
 set dbu 1000
 set site 54
 set row 270
-set margin 1080
+set margin_y 2160
 set macro_width 8360
 set macro_height 42000
 set channel 6048
 set halo 1000
 set core_height [expr {$macro_height + 3 * $row}]
 set core_width [expr {$site * round($core_height / 1.5 / $site)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 
 proc bus {name width} {
   set bits {}
@@ -63,9 +62,14 @@ proc pin_line {name side index count} {
   return "- $name + NET $name + DIRECTION $direction + USE SIGNAL $place ;"
 }
 
-proc write_case {path moved} {
-  global lanes chains chain_length dbu site row margin macro_width macro_height channel halo
+# The die takes the core's ratio with side margins of its own, unless a margin is given.
+proc write_case {path moved {margin_x ""}} {
+  global lanes chains chain_length dbu site row margin_y macro_width macro_height channel halo
   global core_width core_height die_width die_height west east north
+  if {$margin_x eq ""} {
+    set margin_x [expr {round(($die_height / 1.5 - $core_width) / 2)}]
+  }
+  set die_width [expr {$core_width + 2 * $margin_x}]
   set file [open $path w]
   puts $file "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN laoag_sidx ;\nUNITS DISTANCE MICRONS $dbu ;"
   puts $file "DIEAREA ( 0 0 ) ( $die_width $die_height ) ;"
@@ -74,19 +78,19 @@ proc write_case {path moved} {
   set sites [expr {$core_width / $site}]
   for {set index 0} {$index < 3} {incr index} {
     set orient [expr {$index % 2 ? "FS" : "N"}]
-    puts $file "ROW ROW_$index asap7sc7p5t $margin [expr {$margin + $index * $row}] $orient DO $sites BY 1 STEP $site 0 ;"
+    puts $file "ROW ROW_$index asap7sc7p5t $margin_x [expr {$margin_y + $index * $row}] $orient DO $sites BY 1 STEP $site 0 ;"
   }
 
   set components {}
-  set macro_y [expr {$margin + $core_height - $macro_height}]
-  set right_x [expr {$margin + $macro_width + $channel}]
-  lappend components "- u_bank_0 fakeram7_256x32 + FIXED ( $margin $macro_y ) FN + HALO $halo $halo $halo $halo ;"
+  set macro_y [expr {$margin_y + $core_height - $macro_height}]
+  set right_x [expr {$margin_x + $macro_width + $channel}]
+  lappend components "- u_bank_0 fakeram7_256x32 + FIXED ( $margin_x $macro_y ) FN + HALO $halo $halo $halo $halo ;"
   lappend components "- u_bank_1 fakeram7_256x32 + FIXED ( $right_x $macro_y ) N + HALO $halo $halo $halo $halo ;"
   for {set index 0} {$index < 3} {incr index} {
-    set y [expr {$margin + $index * $row}]
+    set y [expr {$margin_y + $index * $row}]
     set orient [expr {$index % 2 ? "FS" : "N"}]
-    lappend components "- tap_${index}_0 TAPCELL_ASAP7_75t_R + PLACED ( $margin $y ) $orient ;"
-    lappend components "- tap_${index}_1 TAPCELL_ASAP7_75t_R + PLACED ( [expr {$margin + $core_width - 108}] $y ) $orient ;"
+    lappend components "- tap_${index}_0 TAPCELL_ASAP7_75t_R + PLACED ( $margin_x $y ) $orient ;"
+    lappend components "- tap_${index}_1 TAPCELL_ASAP7_75t_R + PLACED ( [expr {$margin_x + $core_width - 108}] $y ) $orient ;"
   }
   for {set chain 0} {$chain < $chains} {incr chain} {
     for {set stage 0} {$stage < $chain_length} {incr stage} {
@@ -112,12 +116,12 @@ proc write_case {path moved} {
   puts $file "PINS [llength $pins] ;\n[join $pins \n]\nEND PINS"
 
   # the channel, and the strip from the east macro to the core edge
-  set channel_left [expr {$margin + $macro_width}]
+  set channel_left [expr {$margin_x + $macro_width}]
   set macro_top [expr {$macro_y + $macro_height}]
   set strip_left [expr {$right_x + $macro_width}]
   puts $file "BLOCKAGES 2 ;"
   puts $file "- PLACEMENT RECT ( $channel_left $macro_y ) ( $right_x $macro_top ) ;"
-  puts $file "- PLACEMENT RECT ( $strip_left $macro_y ) ( [expr {$margin + $core_width}] $macro_top ) ;\nEND BLOCKAGES"
+  puts $file "- PLACEMENT RECT ( $strip_left $macro_y ) ( [expr {$margin_x + $core_width}] $macro_top ) ;\nEND BLOCKAGES"
 
   # chains from scan_in[k] to scan_out[k]; every other port on a net of its own
   set nets {}
@@ -142,3 +146,4 @@ proc write_case {path moved} {
 
 write_case [file join $folder good.def] ""
 write_case [file join $folder wrong_edge.def] "lkp_valid\[1\]"
+write_case [file join $folder equal_margins.def] "" $margin_y

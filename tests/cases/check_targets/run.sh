@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# The target check passes on good.def and fails on wrong_edge.def, whose lkp_valid[1] sits on the north edge.
+# The target check passes on good.def and fails on wrong_edge.def, whose lkp_valid[1] sits on the north edge,
+# and on equal_margins.def, whose die has the same margin on every side and so misses the core's ratio.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -29,6 +30,16 @@ if [ "$status" -eq 1 ] && grep -q '^FAIL pins .*lkp_valid\[1\] on north, not wes
   passed=$((passed + 1))
 else
   echo "wrong_edge.def: the check did not fail on the misplaced pin (exit $status)"
+  failed=$((failed + 1))
+fi
+
+check equal_margins
+status=$?
+if [ "$status" -eq 1 ] && grep -q '^FAIL die ' "$out/equal_margins.log" && ! grep -q '^FAIL outline' "$out/equal_margins.log"; then
+  grep '^FAIL' "$out/equal_margins.log"
+  passed=$((passed + 1))
+else
+  echo "equal_margins.def: the check did not fail on the die's ratio alone (exit $status)"
   failed=$((failed + 1))
 fi
 
