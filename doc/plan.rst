@@ -821,9 +821,20 @@ insertion delay of each clock and the skew over all its sinks, and it fails
 on two bars. The sinks of one branch (one clock gate, the clock mux or the
 free tree) must arrive within 60 ps of each other, twice the target that the
 tree builder is given. Each SRAM clock pin may arrive at most 50 ps after
-the mean clock of its bank's registers, since a late SRAM clock adds to the
-63 ps of hold that every macro input already needs (see SRAM hold). The
-first layout had 100 ps there.
+the mean clock of its bank's registers. The first layout had 100 ps there.
+
+The 50 ps bound protects the two bank cycles on either side of the macro.
+A macro input is held against the SRAM clock, so each picosecond by which
+that clock trails the BADDR registers must be added as delay on all 2,880
+macro inputs at FF. They already need about 43 ps each (see SRAM hold), and
+we let that grow by at most about the same again, to about 93 ps, which
+rounds the bound to 50 ps. At SS the read data starts from the SRAM clock,
+so the same lateness comes straight off X3, the cycle with the least margin
+(160 ps in the table below), and 50 ps takes less than a third of it. The
+tree builder balances the macro clock pins against the registers only
+coarsely, which is why the bound is checked on the built tree, at SS and
+at FF.
+
 The SDC sets no slew limit on clock paths, so the check reads no clock
 slew. The sign-off limits the slew at the register clock pins itself.
 
