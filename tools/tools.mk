@@ -9,7 +9,7 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # Settings of laypnr's own, which the timing-driven stages source
 export LAYOUT_SETTINGS = tools/layout_settings.tcl
 
-# Open tools: pictures and target checks in OpenROAD, the GDS in KLayout's Python module
+# Open tools: target checks in OpenROAD, the GDS and the pictures in KLayout's Python module
 OPENROAD = openroad
 STREAM = $(or $(PYTHON_EXE),python3)
 SIGNOFF = signoff
