@@ -38,7 +38,7 @@ groute: $(LAYOUT_DIR)/groute.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
-picture: $(LAYOUT_DIR)/layout.png
+picture: $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/routing.png
 layout: eco gds
 
 # Content stamps
@@ -102,10 +102,15 @@ $(LAYOUT_DIR)/gds.sha256: $(GDS_INPUTS) FORCE
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha256
 	GDS_DEF=$(LAYOUT_DIR)/final.def GDS_OUT=$@ $(STREAM) flow/gds > $(LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(LAYOUT_DIR)/gds.log; exit 1)
 
-# The picture is drawn from the DEF by OpenROAD.
+# The pictures are drawn from the final DEF by KLayout: cells by unit for the README, and
+# the share of free tracks that the wires use for the plan.
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/final.odb flow/picture
-	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit flow/picture > $(LAYOUT_DIR)/picture.log 2>&1
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ PICTURE_VIEW=units \
+	  $(STREAM) flow/picture > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
+
+$(LAYOUT_DIR)/routing.png: $(LAYOUT_DIR)/final.odb flow/picture
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ PICTURE_VIEW=routing \
+	  $(STREAM) flow/picture > $(LAYOUT_DIR)/routing_picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/routing_picture.log; exit 1)
 
 # Supply feed points where the chip's M8 straps cross the block's M7 straps
 $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/pdn.odb flow/power_sources.tcl
