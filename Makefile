@@ -26,7 +26,8 @@ export PLATFORM_DIR LAYOUT_DIR FUNC_SDC SHIFT_SDC THREADS VIEWS_DIR
 export SYNTH_NETLIST = $(NETLIST)
 
 .PHONY: synth floorplan place cts groute route eco gds picture layout ci signoff views tools-check \
-  check-targets check-targets-fails check-routed check-clock-tree check-clock-tree-fails FORCE
+  check-targets check-targets-fails check-routed check-clock-tree check-clock-tree-fails \
+  views-readback-fails FORCE
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
@@ -65,7 +66,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 TIMED = flow/timing.tcl flow/constraints.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS)
 TWO_CORNERS = flow/corners.tcl $(TIMED)
 inputs_floorplan = $(NETLIST) flow/floorplan.tcl flow/libraries.tcl
-inputs_macros = $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl
+inputs_macros = $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl flow/macro_placement.tcl
 inputs_taps = $(LAYOUT_DIR)/macros.odb flow/taps.tcl flow/utilization.tcl
 inputs_pins = $(LAYOUT_DIR)/taps.odb flow/pins.tcl
 inputs_pdn = $(LAYOUT_DIR)/pins.odb flow/pdn.tcl
@@ -156,24 +157,56 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# The views come first, since the sign-off holds the committed ones equal to them.
 signoff:
-	$(MAKE) layout
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) check-targets check-routed check-clock-tree xcheck-netlist slvt scan-shift
+	$(MAKE) layout $(LAYOUT_DIR)/power_sources.toml
+	@cmp -s $(LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "signoff/power_sources.toml differs from the feed points of the built grid"; exit 1; }
 	$(MAKE) views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
+	$(MAKE) check-targets check-routed check-clock-tree xcheck-netlist slvt scan-shift views-readback-fails
 
 # Hand-off views
+# The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and
+# the layout commit, the last commit that changed a file whose content a stage stamp holds, from
+# synthesis to GDS. The Makefile is left out, as the stamps leave it out, because a new check or
+# view target would otherwise move the commit of a layout that did not change. A source changed
+# since that commit marks it as modified, so that such views are not committed as they stand.
+LAYOUT_SOURCES = $(sort $(filter-out $(BUILD)/%,$(SYNTH_INPUTS) tools/tools.mk $(GDS_INPUTS) \
+  $(foreach stage,$(STAGES),$(inputs_$(stage)))))
+LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES))$(if $(shell git status --porcelain -- $(LAYOUT_SOURCES)),-modified)
+view_header = sed -i '1i $(1) $(2), written by $(3) from the layout of commit $(LAYOUT_COMMIT)$(4)' $(VIEWS_DIR)/$(5)
+
+# The views are then read back in a fresh OpenROAD session, as chip integration reads them.
+# That session runs without LAYOUT_DIR, so that a stage script shipped as a view cannot reach
+# the layout's databases.
 views: $(LAYOUT_DIR)/final.gds
+	@case "$(LAYOUT_COMMIT)" in [0-9a-f]*) ;; *) echo "views: git gives no commit of the layout sources"; exit 1;; esac
 	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/$(TOP).* $(VIEWS_DIR)/$(TOP)_*
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	$(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 || (tail -20 $(VIEWS_DIR)/views.log; exit 1)
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
+	done
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(LAYOUT) flow/liberty.tcl > $(VIEWS_DIR)/liberty_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/liberty_$$corner.log; exit 1; }; \
 	done
 	$(LAYOUT) flow/pin_order.tcl > $(VIEWS_DIR)/pin_order.log 2>&1 || (tail -20 $(VIEWS_DIR)/pin_order.log; exit 1)
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/laoag_sidx_shift.sdc
-	cp flow/macros.tcl $(VIEWS_DIR)/laoag_sidx_macros.tcl
+	cp flow/macro_placement.tcl $(VIEWS_DIR)/$(TOP)_macros.tcl
+	$(call view_header,#,Abstract of $(TOP),flow/views.tcl,,$(TOP).lef)
+	$(call view_header,/*,Timing model of $(TOP) at SS,flow/liberty.tcl, */,$(TOP)_slow.lib)
+	$(call view_header,/*,Timing model of $(TOP) at FF,flow/liberty.tcl, */,$(TOP)_fast.lib)
+	$(call view_header,#,Pin order of $(TOP),flow/pin_order.tcl,,$(TOP)_pins.csv)
+	$(call view_header,#,Func constraints of $(TOP),flow/views.tcl,,$(TOP)_func.sdc)
+	$(call view_header,#,Shift constraints of $(TOP),flow/views.tcl,,$(TOP)_shift.sdc)
+	env -u LAYOUT_DIR $(OPENROAD) -no_splash -exit flow/views_readback.tcl > $(VIEWS_DIR)/readback.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|views_readback)" $(VIEWS_DIR)/readback.log; exit $$status
+
+# The read-back must fail on broken copies of the views that make views wrote.
+views-readback-fails:
+	env -u LAYOUT_DIR OPENROAD="$(OPENROAD)" READBACK_BUILD=$(BUILD)/views_readback tests/cases/views_readback/run.sh
 
 tools-check:
 	@missing=0; for tool in $(TOOLS); do \

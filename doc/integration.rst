@@ -117,7 +117,9 @@ Pin-order view
 --------------
 
 ``flow/pin_order.tcl`` is run by the router on the final database and
-writes the view ``laoag_sidx_pins.csv``, one row for each pin shape:
+writes the view ``laoag_sidx_pins.csv``. After a comment line that names
+the script and the layout commit (see Hand-off views), it holds a line of
+column names and one row for each pin shape:
 
 .. list-table::
    :header-rows: 1
@@ -168,22 +170,54 @@ Hand-off views
        obstructions on M1 to M7.
    * - ``laoag_sidx_slow.lib``, ``laoag_sidx_fast.lib``
      - Timing models at SS and FF in func mode, from the extracted wires.
-       Each is written in a session of its own corner and without port
-       drivers, because a driver on ``clk`` would be counted into every arc.
+       Each is written in a session that loads only its own corner, and
+       without port drivers, because a driver on ``clk`` would be counted
+       into every arc.
    * - ``laoag_sidx.v``
      - The routed netlist.
    * - ``laoag_sidx.spef``
      - Parasitics of the final layout, which the models are built from and
        which serve a flat timing of the top with the netlist.
-   * - ``laoag_sidx.sdc``
-     - The func constraints as they apply to the final layout, with
+   * - ``laoag_sidx_func.sdc``, ``laoag_sidx_shift.sdc``
+     - The constraints of each mode as they resolve on the final tree, with
        propagated clocks.
    * - ``laoag_sidx_pins.csv``
      - The pin order, as above.
-   * - ``laoag_sidx_shift.sdc``
-     - The shift constraints, copied as they stand.
    * - ``laoag_sidx_macros.tcl``
-     - The macro placement script ``flow/macros.tcl`` (below).
+     - The macro placement script ``flow/macro_placement.tcl`` (below).
+
+The constraint sources in ``constraints/`` take their port budgets from a
+helper of the sign-off tool, which finds the register clock pin nearest the
+mean clock arrival. The SDC views are therefore written by the router from
+the final database, after the parasitics are read, and hold only plain SDC
+commands. Each budget refers to that register's clock pin at both corners,
+so the views need no helper and the chip's tools read them as they stand.
+
+The first line of the LEF, Liberty, pin-order and SDC views names the
+script that wrote the view and the layout commit. That is the last commit
+that changed a file whose contents a build stage hashes, from the RTL and
+the constraints through the synthesis and layout scripts to the GDS stream.
+A layout built from sources that differ from that commit carries the commit
+with ``-modified``. The LEF abstract and the pin order are kept under
+``views/`` in the repository as well, and the sign-off compares them with
+the ones just built. The Liberty models stay out of the repository, because
+each is over 5 MB, as do the GDS, netlist and SPEF.
+
+Once written, the views are read back in a fresh OpenROAD session, as a
+chip build reads them. The session reads the abstract over the kit's
+technology and cell LEFs, the pin order, the kit's libraries and both
+timing models, the netlist linked against them, the SPEF, and each SDC in a
+mode of its own, and then defines a scene for each mode and corner. ``make
+views`` fails on any error, on an SDC query that matches nothing, on an SDC
+that sources another file, on a path of the build machine (``/opt``,
+``/work``, ``/var`` or ``/tmp``) in any view, and when the abstract, the
+models and the pin order disagree on the signal pins. It also fails on a
+driver without parasitics, unless its net has no load. Ten such drivers
+exist, all tie cells or unused adder outputs, which have no wire to
+extract. ``make views-readback-fails`` runs the read-back on four broken
+copies of the views, which must each fail: the shift SDC as its source
+file, an SDC line naming ``lkp_desc[768]``, a SPEF without its first net,
+and a fast model cut off halfway.
 
 Note that the
 router leaves out of the models the exceptions that end on a clock. At the
@@ -196,14 +230,17 @@ their margins, and any model figure that depends on them, are estimates.
 Macro placement
 ---------------
 
-``flow/macros.tcl`` places the 32 SRAMs and is shipped as it stands. It
-runs on the floorplan database, finds each macro by its master
-(``fakeram_256x128`` for SEG, ``fakeram7_256x32`` for ADJ) and by the bank
-index in its instance path, and stops with an error when a bank lacks a
-macro or the channels come out narrower than 4 um. Banks 0 to 7 form a row
-flush with the north core edge and banks 8 to 15 a row flush with the south
-core edge. From west to east each row holds, with ``b`` = 0 in the north
-row and 8 in the south row:
+``flow/macro_placement.tcl`` places the 32 SRAMs in the design that is open
+in the caller's session. It defines ``laoag_sidx::place_macros``, which the
+macro stage of the flow (``flow/macros.tcl``) calls between reading the
+floorplan and writing its database. The procedure finds each macro by its
+master (``fakeram_256x128`` for SEG, ``fakeram7_256x32`` for ADJ) and by the
+bank index in its instance path, and stops with an error when a bank lacks
+a macro or has two, or when the channels come out narrower than 4 um. It
+places the macros in a region, by default the core of the block. Banks 0 to
+7 form a row flush with the north edge of the region and banks 8 to 15 a
+row flush with its south edge. From west to east each row holds, with
+``b`` = 0 in the north row and 8 in the south row:
 
 .. list-table::
    :header-rows: 1
@@ -239,23 +276,48 @@ row and 8 in the south row:
      - MY, R0
 
 The two ADJ macros of a stack stand one above the other, the lower bank
-number at the bottom. The two halves of a pair face each other with their
-pin edges across a channel, and the six channels share the width that the
-macros leave (6.333 um each in the present floorplan). A top that places
-these macros itself, for example in a flat build of the chip, must keep:
+number at the bottom, with 0.24 um between them, and the stack grows into
+the centre band so that the row stays flush with the edge. The two halves
+of a pair face each other with their pin edges across a channel, and the
+six channels share the width that the macros leave (6.333 um each in the
+present floorplan). The orientations keep the M4 pin edge vertical and put
+each macro's clock, address and enable pins next to its bank logic in the
+centre band. A mirrored macro moves by half an M4 track into the region, so
+that its pins sit on the track grid. The procedure then puts a halo of 1 um
+on every side of each macro and a placement blockage over each channel for
+the full height of its macros, and locks the macros.
 
-* the orientations above, which keep the M4 pin edge vertical and put each
-  macro's clock, address and enable pins next to its bank logic in the
-  centre band,
-* the rows flush with the north and south core edges, the ADJ stacks
-  growing into the band with 0.24 um between their two macros, and the
-  half-track shift that puts a mirrored macro's pins on the M4 grid,
-* the halos of 1 um on all sides, and the placement blockage over each
-  channel for the full height of its macros,
-* a core whose height and width keep the steps given under Outline, so that
-  a macro flush with either edge sits on the M4 track grid.
+Flat chip build
+~~~~~~~~~~~~~~~
 
-The script locks each macro once it is placed.
+In a flat build of the chip, the block's instances sit under the slice's
+instance path, and the region is the area that the block's core would take
+in the chip. Both are given to the procedure. For example, with the lower
+left corner of slice ``k``'s block outline at ``origin($k)``, and the core
+of 205.20 x 306.72 um at ``core_x``, ``core_y`` inside the outline (see
+Outline), all in um:
+
+.. code-block:: tcl
+
+   source laoag_sidx_macros.tcl
+   foreach k {0 1 2 3 4 5 6 7} {
+     lassign $origin($k) x y
+     set left [expr {$x + $core_x}]
+     set bottom [expr {$y + $core_y}]
+     laoag_sidx::place_macros -prefix "u_slice_$k/" \
+       -region [list $left $bottom [expr {$left + 205.20}] [expr {$bottom + 306.72}]]
+   }
+
+The prefix must end with the hierarchy divider, and the bank index is read
+from the path below it, so an index in the slice's own name does no harm.
+The region must lie inside the chip's core, because ``place_macro`` refuses
+a macro outside it, and its corners must keep the block's offsets to the
+chip's rows and M4 tracks, so that a macro flush with either edge sits on
+the track grid. The script ran in the router and in OpenROAD. On the
+block's floorplan, OpenROAD placed the macros, halos and blockages exactly
+as the flow's macro stage does, and on a copy of that floorplan with every
+instance renamed under ``u_slice_3/`` it placed all 32 in a narrower
+region.
 
 
 Power grid
