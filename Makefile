@@ -27,7 +27,7 @@ export SYNTH_NETLIST = $(NETLIST)
 
 .PHONY: synth floorplan place cts groute route eco gds picture layout ci signoff views tools-check \
   check-targets check-targets-fails check-routed check-clock-tree check-clock-tree-fails \
-  views-readback-fails FORCE
+  views-readback-fails eco-size-up FORCE
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
@@ -77,7 +77,7 @@ inputs_detail = $(LAYOUT_DIR)/scan_stitch.odb flow/detail.tcl flow/libraries.tcl
 inputs_cts = $(LAYOUT_DIR)/detail.odb flow/cts.tcl flow/utilization.tcl $(TWO_CORNERS)
 inputs_groute = $(LAYOUT_DIR)/cts.odb flow/groute.tcl $(TWO_CORNERS)
 inputs_route = $(LAYOUT_DIR)/groute.odb flow/route.tcl flow/utilization.tcl $(TWO_CORNERS)
-inputs_final = $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/utilization.tcl $(TWO_CORNERS)
+inputs_final = $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/utilization.tcl $(TWO_CORNERS)
 script_final = flow/eco.tcl
 
 # Static pattern rules: make chains one implicit rule at most once, so on a clean checkout
@@ -141,6 +141,21 @@ check-clock-tree: $(LAYOUT_DIR)/final.odb
 
 check-clock-tree-fails: $(LAYOUT_DIR)/final.odb
 	LAYOUT="$(LAYOUT)" CLOCK_TREE_BUILD=$(BUILD)/clock_tree tests/cases/clock_tree/run.sh
+
+# Size-up ECO on a copy of the final database: one cell up on each of the 20 worst setup paths
+# at SS, only their nets routed again, and the routed-database check on the result in both modes
+ECO_DIR ?= $(BUILD)/eco_size_up
+
+eco-size-up: $(LAYOUT_DIR)/final.odb
+	mkdir -p $(ECO_DIR)
+	ECO_DIR=$(ECO_DIR) $(LAYOUT) flow/eco_size_up.tcl > $(ECO_DIR)/eco_size_up.log 2>&1 \
+	  || (tail -20 $(ECO_DIR)/eco_size_up.log; exit 1)
+	cat $(ECO_DIR)/eco_size_up_report.txt
+	status=0; for mode in func shift; do \
+	  LAYOUT_DIR=$(ECO_DIR) CHECK_MODE=$$mode $(LAYOUT) flow/check_routed.tcl \
+	    > $(ECO_DIR)/check_routed_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|LISTED|check_routed)" $(ECO_DIR)/check_routed_$$mode.log; \
+	done; exit $$status
 
 # CI: each step fails the target
 ci:

@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $::env(LAYOUT_DIR)/route.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/eco_route.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,15 +54,12 @@ puts [format "eco: routed database at setup %.1f ps, hold %.1f ps, %d router vio
 
 # Repair round
 # Cells that the repair leaves as they were are locked while the new and resized ones are
-# legalized, so the routes of the rest stay. Where the router left a knot, the cells within a
-# micron of it get a site of room on each side and their nets are routed again.
+# legalized, and only the nets of changed cells are routed again. Where the router left a knot,
+# the cells within a micron of it get a site of room on each side, and their nets and those that
+# the marker names are routed again.
 set drc_report $::env(LAYOUT_DIR)/final_drc.rpt
 if {$setup < 0 || $hold < 0 || [llength $markers]} {
-  remove_fillers
-  foreach inst [$block getInsts] {
-    dict set master_before $inst [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
+  eco_begin
   if {$setup < 0 || $hold < 0} {
     repair_design
     repair_timing -setup
@@ -81,42 +79,17 @@ if {$setup < 0 || $hold < 0 || [llength $markers]} {
       }
     }
   }
-  foreach inst $knot_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
   if {[llength $knot_cells]} {
     set_placement_padding -instances [lmap inst $knot_cells {$inst getName}] -left 1 -right 1
   }
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $knot_cells && [dict exists $master_before $inst] &&
-        [dict get $master_before $inst] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set changed 0
-  foreach inst [$block getInsts] {
-    if {![dict exists $master_before $inst] || [dict get $master_before $inst] ne [[$inst getMaster] getName]} {
-      incr changed
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1 {*}$::tool_options(detailed_route)
-  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-  global_connect
-  puts "eco: $changed cells new or resized, [llength $knot_cells] moved away from router violations"
+  set result [eco_route $drc_report $knot_cells [eco_marker_nets $::env(LAYOUT_DIR)/route_drc.rpt]]
+  set file [open $report a]
+  puts $file [format "repair: %d cells changed, %d nets routed again, %d router violations, %d unrouted, design %s" \
+    [llength [dict get $result cells]] [llength [dict get $result nets]] [dict get $result violations] \
+    [dict get $result unrouted] [expr {[dict get $result connected] ? "routed" : "not routed"}]]
+  close $file
+  puts "eco: [llength [dict get $result cells]] cells new, resized or moved, [llength $knot_cells] of them near router markers"
 } else {
   file copy -force $::env(LAYOUT_DIR)/route_drc.rpt $drc_report
 }
@@ -155,3 +128,8 @@ report_clock_skew >> $report
 report_clock_latency >> $report
 puts [exec cat $report]
 source flow/utilization.tcl
+
+# Router violations fail later in the routed check, which does not see a net left open at a pin.
+if {[info exists result] && ![dict get $result connected]} {
+  error "the repair round left the design not routed ([dict get $result unrouted] nets without wire)"
+}
