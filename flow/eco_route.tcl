@@ -35,6 +35,46 @@ proc eco_marker_nets {path} {
   return [dict keys $nets]
 }
 
+# Router markers as {x0 y0 x1 y1} in database units
+proc eco_marker_boxes {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  }
+  return $boxes
+}
+
+# Held nets with a wire shape within reach of a marker
+proc eco_held_near {held boxes reach} {
+  set itr [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set near {}
+  foreach net [dict keys $held] {
+    $itr begin [$net getWire]
+    while {[$itr next $shape]} {
+      set box [$shape getBox]
+      set hit 0
+      foreach marker $boxes {
+        lassign $marker x0 y0 x1 y1
+        if {[$box xMax] >= $x0 - $reach && [$box xMin] <= $x1 + $reach &&
+            [$box yMax] >= $y0 - $reach && [$box yMin] <= $y1 + $reach} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend near $net
+        break
+      }
+    }
+  }
+  return $near
+}
+
 # Legalizes the changed cells, and those given, with the rest locked, routes their nets and the
 # nets given again with every other net held, fills the rows and connects the supplies. Returns
 # the changed cells, the nets routed, the violations left, the nets left unrouted and whether
@@ -108,12 +148,16 @@ proc eco_route {drc_report {movable {}} {extra_nets {}}} {
   puts "eco: [llength $changed] cells changed, [llength $routed] nets to route, [dict size $held] held"
 
   # A held net that the router's markers name, such as one whose M1 wire a moved cell now
-  # touches, is freed and routed again, in at most three more rounds. Vias onto M1 pins stay
+  # touches, is freed and routed again, in at most three more rounds. Where a marker lies
+  # between two nets that the router already routes, the held wires around it leave no way
+  # out, so every held net within a micron of a marker is freed too. Vias onto M1 pins stay
   # inside the pin, as in the route stage.
+  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
   for {set round 1} {1} {incr round} {
     detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 \
       -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1 {*}$::tool_options(detailed_route)
-    set freed [lmap net [eco_marker_nets $drc_report] {expr {[dict exists $held $net] ? $net : [continue]}}]
+    set named [lmap net [eco_marker_nets $drc_report] {expr {[dict exists $held $net] ? $net : [continue]}}]
+    set freed [lsort -unique [concat $named [eco_held_near $held [eco_marker_boxes $drc_report] $reach]]]
     if {![llength $freed] || $round > 3} {
       break
     }
@@ -123,7 +167,7 @@ proc eco_route {drc_report {movable {}} {extra_nets {}}} {
       dict unset held $net
       lappend routed $net
     }
-    puts "eco: round $round left markers on [llength $freed] held nets, which are routed again"
+    puts "eco: round $round left markers on [llength $named] held nets, and [expr {[llength $freed] - [llength $named]}] more held nets pass within a micron; all are routed again"
   }
   foreach net [dict keys $held] {
     $net clearSpecial
