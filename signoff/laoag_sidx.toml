@@ -105,3 +105,12 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+# Committed hand-off views, held equal to the ones that make views writes from the final layout
+[[rebuilt]]
+committed = "views/laoag_sidx.lef"
+built = "build/views/laoag_sidx.lef"
+
+[[rebuilt]]
+committed = "views/laoag_sidx_pins.csv"
+built = "build/views/laoag_sidx_pins.csv"
