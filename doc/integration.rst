@@ -17,9 +17,10 @@ Outline and layers
 
 The floorplan script sizes the core from the synthesized area for 66%
 utilization, 1.5 times as tall as it is wide to within its steps of 2.16 um
-(8 rows) in height and 0.432 um (8 sites) in width. The core stands 2.16 um
-inside the die on all four sides, so no cell lies closer than that to the
-edge.
+(8 rows) in height and 0.432 um (8 sites) in width. The die then takes
+exactly the same ratio. It is 2.16 um taller than the core at top and bottom,
+which keeps the rows on the M2 and M4 track patterns, and 1.08 um wider at
+each side, so no cell lies closer than that to the west or east edge.
 
 .. list-table::
    :header-rows: 1
@@ -29,17 +30,18 @@ edge.
      - Die
      - Core
    * - Size
-     - 209.52 x 311.04 um
+     - 207.36 x 311.04 um (64,497.5 um\ :sup:`2`)
      - 205.20 x 306.72 um
    * - Lower left corner
      - (0, 0)
-     - (2.16, 2.16)
+     - (1.08, 2.16)
    * - Upper right corner
-     - (209.52, 311.04)
-     - (207.36, 308.88)
+     - (207.36, 311.04)
+     - (206.28, 308.88)
 
-The outline has been fixed since RTL freeze, and the SIZE line of the LEF
-abstract gives it.
+The core has been fixed since RTL freeze. The die was narrowed by 2.16 um
+after it, so that the outline that the chip reserves is 1.5 times as tall
+as it is wide as well, and the SIZE line of the LEF abstract gives it.
 
 Signals route on M1 to M7. M8 and M9 belong to the chip, which may route
 over the block on those two layers only. The abstract obstructs M1 to M7
@@ -109,7 +111,7 @@ this order from west to east:
 * the scan pairs of chains 24 to 47.
 
 The clocks thus enter near the middle of the north edge (``clk`` at
-x = 110.364 um). Each pin is placed on the nearest track of its layer, and
+x = 109.308 um). Each pin is placed on the nearest track of its layer, and
 its shape reaches in from the die edge (0.024 x 0.084 um on M4 and M5,
 0.032 x 0.070 um on M6).
 
@@ -357,7 +359,7 @@ The grid of the block ends at M7.
 
 The M7 straps are the supply pins, 19 of each supply, over the full core
 height (y = 2.151 to 308.889 um). VSS straps are centred at
-x = 4.16 + 10.8k um and VDD straps at x = 9.56 + 10.8k um, for k = 0 to 18,
+x = 3.08 + 10.8k um and VDD straps at x = 8.48 + 10.8k um, for k = 0 to 18,
 so the two supplies alternate 5.4 um apart.
 
 The M8 straps of the chip run horizontally across the block and must meet
