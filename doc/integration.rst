@@ -412,7 +412,39 @@ The two clocks are asynchronous. The block builds its own core clock tree
 from ``clk``, with a clock gate in each lane and bank, and a small APB tree
 behind its clock mux. The chip delivers each clock to its north pin and
 balances it against the block's insertion delay, which the timing models
-give as their clock tree paths.
+give as their clock tree paths. The table gives that delay on the release
+layout, from the pin to the register clock pins, read by ``make
+check-clock-tree`` (range) and by the sign-off (mean at the registers).
+
+.. list-table:: Clock insertion delay
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Corner
+     - Range over all sinks
+     - Mean at the registers
+   * - ``clk``
+     - SS
+     - 297.7 to 406.3 ps
+     - 341.9 ps
+   * - ``clk``
+     - FF
+     - 165.4 to 223.5 ps
+     - 191.4 ps
+   * - ``pclk``
+     - SS
+     - 202.9 to 244.2 ps
+     - 226.2 ps
+   * - ``pclk``
+     - FF
+     - 110.1 to 135.4 ps
+     - 124.7 ps
+
+The timing models cover two corners, each written in a session that loads
+only that corner's libraries: ``laoag_sidx_slow.lib`` at SS (0.63 V,
+100 C) and ``laoag_sidx_fast.lib`` at FF (0.77 V, 0 C). The block was
+signed off at TT as well, but no TT model is shipped.
 
 .. list-table:: Port budgets in func
    :header-rows: 1
@@ -555,6 +587,18 @@ the block. The chip top therefore needs no synchronizer at the block. It
 declares ``clk`` and ``pclk`` asynchronous to each other and times each
 port against its own clock only.
 
+
+Estimates
+=========
+
+The SRAM macros have a typical-only timing view, which the block's SDC
+derates by 10% at every corner, and no layout, so the sign-off takes them as
+their LEF pins. Every figure that rests on them is therefore an estimate:
+the slack of paths into and out of the SRAMs (the bank cycles X2 and X3),
+the timing models' arcs that pass through them, the static IR drop, which
+uses 3.0 mW for each SEG macro and 1.2 mW for each ADJ macro, and the power,
+of which the SRAMs are about 99.5 of 127.6 mW at TT. DRC and LVS do not see
+inside the macros.
 
 Status
 ======
