@@ -703,9 +703,12 @@ The die is a rectangle 1.5 times as tall as it is wide. It is sized so that
 cells, taps and macros fill 66% of the core at the first floorplan, and it
 is fixed at RTL freeze. The 66% counts each flop at its scan-flop size,
 because the swap to scan flops follows the floorplan at once. The core
-margins inside the die keep the same 1 : 1.5 ratio (for example 1.08 um at
-the sides and 1.62 um at top and bottom, which is 20 sites and 6 rows), so
-die and core have the same shape.
+steps by 8 rows (2.16 um) in height and 8 sites (0.432 um) in width, so it
+is 1.5 times as tall as it is wide only to within about 0.4%. The die, which
+is what the chip reserves, is exactly 1.5. It is 2.16 um taller than the
+core at top and bottom, the least margin that keeps the rows on the M2 and
+M4 track patterns, and the side margins take the rest in whole sites
+(1.08 um at 205.20 x 306.72 um of core, so 207.36 x 311.04 um of die).
 
 With about 13,800 um\ :sup:`2` of cells (estimate) and 28,090 um\ :sup:`2`
 of macros, the core is about 205.7 um wide and 308.6 um tall. Descriptors
@@ -771,6 +774,26 @@ The APB unit sits at the top of the band near the middle of the north edge.
       +---------------------------------------------------+
       |  banks 8-15                                  84 um |
       +---------------------------------------------------+
+
+The picture below shows the routing of the release layout as track usage,
+drawn by ``make picture``. The die is drawn twice, with the horizontal
+layers M2, M4 and M6 on the left and the vertical layers M3, M5 and M7 on
+the right. Each 2 um tile is coloured by the length of signal wire on those
+layers over the length of track still free once the SRAM obstructions and
+the supply straps are taken out. We draw usage rather than the wires,
+because at this scale one pixel spans about ten tracks. Between the macro
+rows the horizontal layers are 38% used on average and the vertical layers
+27%. The fullest horizontal tiles (up to 77%) run along the two bank strips
+and around the return crossbar, and the fullest vertical ones (up to 78%)
+lie over the crossbar and in the column at the east edge of S2 and S10,
+where the bank words cross the band. Note that the placer keeps lanes 0 and
+3 as stripes, but splits lanes 1 and 2 into a small western part and a large
+eastern part, around the crossbar, the APB unit and the core registers in
+the west half of the band.
+
+.. figure:: images/routing.png
+
+   Share of the free tracks used by the final wires, 2 um tiles.
 
 Pins and layers
 ---------------
