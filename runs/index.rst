@@ -67,3 +67,27 @@ those figures are estimates.
      - 0
      - 0 markers
      - die 65,169 um\ :sup:`2`, cells 16,883 um\ :sup:`2`
+   * - ``outline_ratio.rst``, clean rebuild of commit d626dae
+     - whole sign-off
+     - +19.6
+     - 0
+     - +9.6
+     - 0
+     - 0 markers
+     - die 64,497 um\ :sup:`2`, cells 17,016 um\ :sup:`2`
+   * - ``eco_size_up.rst``, size-up ECO on a copy of the d626dae layout
+     - ECO, routed check
+     - +15.3
+     - 0
+     - +10.0
+     - not run
+     - 0 router violations
+     - die 64,497 um\ :sup:`2`
+   * - ``drc_draws.rst``, five further DRC draws on the d626dae layout
+     - DRC only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers
+     - die 64,497 um\ :sup:`2`
