@@ -91,3 +91,11 @@ those figures are estimates.
      - not run
      - 0 markers
      - die 64,497 um\ :sup:`2`
+   * - ``release_1_0.rst``, release 1.0, commit c1bba62
+     - whole sign-off, release bars
+     - +19.6
+     - 0
+     - +9.6
+     - 0
+     - 0 markers
+     - die 64,497 um\ :sup:`2`, cells 17,016 um\ :sup:`2`
