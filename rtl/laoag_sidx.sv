@@ -313,6 +313,7 @@ module laoag_sidx
     ) u_ctx (
       .clk             (lane_clk),
       .reset           (core_reset),
+      .scan_en         (scan_en),
       .alloc_valid     (alloc_valid),
       .alloc_lse       (alloc_lse),
       .alloc_handle    (alloc_handle),

@@ -3,6 +3,8 @@
 // takes it, oldest first. An entry is checked in the cycle that it sits in the return register, against
 // its own slot's descriptor, and written into that slot with one flag that says whether it is bad.
 // The oldest slot also sees the return register directly, so an entry is merged in the cycle it arrives.
+// Each slot's descriptor, first entry and second entry have a clock gate each, opened by the event that
+// writes them, so that their flops need no hold mux.
 module sidx_lane_ctx
   import sidx_pkg::*;
 #(
@@ -11,6 +13,7 @@ module sidx_lane_ctx
 ) (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
 
   // allocation
   input  logic                            alloc_valid,
@@ -104,6 +107,11 @@ module sidx_lane_ctx
   logic [SLOTS-1:0]                       slot_b_bad;
   logic [SLOTS-1:0][LABEL_W-1:0]          slot_b_bind_label;
 
+  logic [SLOTS-1:0]                       alloc_select;
+  logic [SLOTS-1:0]                       desc_clk;
+  logic [SLOTS-1:0]                       first_clk;
+  logic [SLOTS-1:0]                       second_clk;
+
   logic [SLOTS-1:0]                       read_select;
   logic                                   head_done;
   logic                                   bypass_a;
@@ -147,16 +155,67 @@ module sidx_lane_ctx
                    | (entry_next_valid & (entry_count_sum == (SEG_COUNT_W + 1)'(2 * IN_LSES)))
                    | (entry_next_valid & (entry_pass == PASS_LIMIT));
 
-  // descriptor fields at allocation
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      slot_lse[alloc_slot] <= alloc_lse;
-      slot_handle[alloc_slot] <= alloc_handle;
-      slot_count_field[alloc_slot] <= alloc_count;
-      slot_pass[alloc_slot] <= alloc_pass;
-      slot_binding[alloc_slot] <= alloc_binding;
-      slot_adjacency[alloc_slot] <= alloc_adjacency;
-      slot_invalid[alloc_slot] <= alloc_invalid;
+  // slot clock gates
+  // Reset opens every gate, as it opens the lane's and the banks' gates. The slots' fields have no
+  // reset and are written again before they are read.
+  always_comb begin
+    alloc_select = '0;
+    alloc_select[alloc_slot] = alloc_valid;
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    sidx_clock_gate u_desc_gate (
+      .clk         (clk),
+      .enable      (reset | alloc_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (desc_clk[slot])
+    );
+
+    sidx_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (reset | lret_first_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk[slot])
+    );
+
+    sidx_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (reset | lret_second_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk[slot])
+    );
+
+    // descriptor fields at allocation
+    always_ff @(posedge desc_clk[slot]) begin
+      slot_lse[slot] <= alloc_lse;
+      slot_handle[slot] <= alloc_handle;
+      slot_count_field[slot] <= alloc_count;
+      slot_pass[slot] <= alloc_pass;
+      slot_binding[slot] <= alloc_binding;
+      slot_adjacency[slot] <= alloc_adjacency;
+      slot_invalid[slot] <= alloc_invalid;
+    end
+
+    // first entry
+    always_ff @(posedge first_clk[slot]) begin
+      slot_a_labels[slot] <= entry_labels;
+      slot_a_count[slot] <= entry_count;
+      slot_a_tc[slot] <= entry_tc;
+      slot_a_next_valid[slot] <= entry_next_valid;
+      slot_a_seg_bad[slot] <= entry_seg_bad;
+      slot_a_adj_valid[slot] <= entry_adj_valid;
+      slot_a_egress[slot] <= entry_egress;
+      slot_a_next_hop[slot] <= entry_next_hop;
+    end
+
+    // second entry
+    always_ff @(posedge second_clk[slot]) begin
+      slot_b_labels[slot] <= entry_labels;
+      slot_b_count[slot] <= entry_count;
+      slot_b_tc[slot] <= entry_tc;
+      slot_b_next_valid[slot] <= entry_next_valid;
+      slot_b_bad[slot] <= entry_b_bad;
+      slot_b_bind_label[slot] <= entry_bind_label;
     end
   end
 
@@ -172,36 +231,6 @@ module sidx_lane_ctx
       end
       if (lret_second_select[slot]) begin
         slot_done[slot] <= 1'b1;
-      end
-    end
-  end
-
-  // first entry
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (lret_first_select[slot]) begin
-        slot_a_labels[slot] <= entry_labels;
-        slot_a_count[slot] <= entry_count;
-        slot_a_tc[slot] <= entry_tc;
-        slot_a_next_valid[slot] <= entry_next_valid;
-        slot_a_seg_bad[slot] <= entry_seg_bad;
-        slot_a_adj_valid[slot] <= entry_adj_valid;
-        slot_a_egress[slot] <= entry_egress;
-        slot_a_next_hop[slot] <= entry_next_hop;
-      end
-    end
-  end
-
-  // second entry
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      if (lret_second_select[slot]) begin
-        slot_b_labels[slot] <= entry_labels;
-        slot_b_count[slot] <= entry_count;
-        slot_b_tc[slot] <= entry_tc;
-        slot_b_next_valid[slot] <= entry_next_valid;
-        slot_b_bad[slot] <= entry_b_bad;
-        slot_b_bind_label[slot] <= entry_bind_label;
       end
     end
   end
