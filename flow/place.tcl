@@ -30,11 +30,40 @@ foreach inst [$block getInsts] {
     set bank_area($bank) [expr {[info exists bank_area($bank)] ? $bank_area($bank) + $area : $area}]
   }
 }
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set strip_density 0.45
 foreach bank [lsort -integer [array names bank_cells]] {
   set box [$seg_macro($bank) getBBox]
   set pin_side [expr {[$seg_macro($bank) getOrient] in {R0 MX} ? "west" : "east"}]
-  set channel_half [expr {round(3.13 * $dbu)}]
+  # The strip reaches to the middle of the channel that the pins face, so the strips of two SEG
+  # macros facing one channel meet there and never overlap.
+  set gap {}
+  foreach macro $macro_boxes {
+    lassign $macro macro_left macro_bottom macro_right macro_top
+    if {$macro_top <= [$box yMin] || $macro_bottom >= [$box yMax]} {
+      continue
+    }
+    if {$pin_side eq "west" && $macro_right <= [$box xMin]} {
+      set distance [expr {[$box xMin] - $macro_right}]
+    } elseif {$pin_side eq "east" && $macro_left >= [$box xMax]} {
+      set distance [expr {$macro_left - [$box xMax]}]
+    } else {
+      continue
+    }
+    if {$gap eq "" || $distance < $gap} {
+      set gap $distance
+    }
+  }
+  if {$gap eq ""} {
+    error "place: no macro faces the pins of bank $bank"
+  }
+  set channel_half [expr {$gap / 2}]
   if {$pin_side eq "west"} {
     set left [expr {[$box xMin] - $channel_half}]
     set right [$box xMax]
@@ -57,8 +86,9 @@ foreach bank [lsort -integer [array names bank_cells]] {
   foreach inst $bank_cells($bank) {
     $group addInst $inst
   }
-  puts [format "place: bank %d, %d cells in %.2f x %.2f um at (%.2f, %.2f)" $bank [llength $bank_cells($bank)] \
-    [expr {double($right - $left) / $dbu}] [expr {double($depth) / $dbu}] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
+  puts [format "place: bank %d, %d cells in %.2f x %.2f um at (%.2f, %.2f), channel %.3f um" $bank [llength $bank_cells($bank)] \
+    [expr {double($right - $left) / $dbu}] [expr {double($depth) / $dbu}] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+    [expr {double($gap) / $dbu}]]
 }
 
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
