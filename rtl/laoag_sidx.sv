@@ -261,11 +261,13 @@ module laoag_sidx
     logic                           b_bad;
     logic [LABEL_W-1:0]             b_bind_label;
 
-    // The gate stays open while lkp_ready is low, so that lkp_ready can rise after a reset or a full buffer.
-    // Requests queued or in flight belong to occupied context slots, which hold the gate open for them. The
-    // clock may stop with a stale entry in the return register after its slot was taken straight from it.
-    // That entry is written at the next edge into its slot, which is then free and not being allocated.
-    assign gate_enable = core_port_reset | ~lkp_ready[lane] | lkp_valid[lane] | in_busy | ctx_busy | push_busy;
+    // The input register runs on the free clock, so the port's valid and ready need not reach the gate's
+    // enable, which is timed at the gate's clock pin far ahead of the lane's registers. A descriptor in the
+    // input register opens the gate for the edge that allocates its slot. Requests queued or in flight
+    // belong to occupied context slots, which hold the gate open for them. The clock may stop with a stale
+    // entry in the return register after its slot was taken straight from it. That entry is written at
+    // the next edge into its slot, which is then free and not being allocated.
+    assign gate_enable = core_port_reset | in_busy | ctx_busy | push_busy;
 
     sidx_clock_gate u_gate (
       .clk         (clk),
@@ -278,7 +280,7 @@ module laoag_sidx
       .SLOTS  (SLOTS),
       .SLOT_W (SLOT_W)
     ) u_in (
-      .clk             (lane_clk),
+      .clk             (clk),
       .reset           (core_reset),
       .port_reset      (core_port_reset),
       .lkp_valid       (lkp_valid[lane]),
