@@ -390,6 +390,7 @@ module laoag_sidx
       .clk            (lane_clk),
       .reset          (core_reset),
       .port_reset     (core_port_reset),
+      .scan_en        (scan_en),
       .head_ready     (head_ready),
       .take           (take),
       .head_lse       (head_lse),

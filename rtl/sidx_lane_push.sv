@@ -1,8 +1,9 @@
 // Push unit of one lane: builds the new label stack of the oldest descriptor in two stages and holds
 // the results in a two-entry output buffer.
 // The first stage checks the entries, decides the result and registers the fields with one-hot label
-// counts (MERGE1). The second stage picks each of the eight output slots from the stored binding label,
-// the labels of both entries and the input LSEs below the active one, and counts the slots used. The
+// counts (MERGE1), behind a clock gate that is open whenever MERGE1 can move on. The second stage picks
+// each of the eight output slots from the stored binding label, the labels of both entries and the input
+// LSEs below the active one, and counts the slots used. The
 // output buffer takes a result only while it had a free entry before the edge, so hdr_ready feeds
 // nothing but the buffer's own registers, and hdr_desc comes straight from a register.
 module sidx_lane_push
@@ -11,6 +12,7 @@ module sidx_lane_push
   input  logic                        clk,
   input  logic                        reset,
   input  logic                        port_reset,
+  input  logic                        scan_en,
 
   // oldest descriptor and its entries
   input  logic                        head_ready,
@@ -69,6 +71,7 @@ module sidx_lane_push
 
   logic                               merge_valid;
   logic                               merge_load;
+  logic                               merge_clk;
   logic                               merge_advance;
   logic                               merge_keep;
   logic [DESC_COUNT_W-1:0]            merge_count;
@@ -148,29 +151,35 @@ module sidx_lane_push
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_load) begin
-      merge_keep <= keep;
-      merge_count <= head_count;
-      merge_lse <= head_lse;
-      merge_handle <= head_handle;
-      merge_pass <= head_pass;
-      merge_recirculate <= recirculate;
-      merge_result <= result;
-      merge_egress <= a_egress;
-      merge_next_hop <= a_next_hop;
-      merge_a_labels <= a_labels;
-      merge_a_tc <= a_tc;
-      merge_b_labels <= b_labels;
-      merge_b_tc <= b_tc;
-      merge_continues <= continues;
-      merge_bind_label <= b_bind_label;
-      for (int count = 0; count <= IN_LSES; count++) begin
-        merge_a_is[count] <= (a_count == SEG_COUNT_W'(count));
-      end
-      for (int count = 0; count <= UPPER; count++) begin
-        merge_upper_is[count] <= (upper_count == 3'(count));
-      end
+  // MERGE1 clock gate, open in reset like the others
+  sidx_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (reset | merge_load),
+    .test_enable (scan_en),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_keep <= keep;
+    merge_count <= head_count;
+    merge_lse <= head_lse;
+    merge_handle <= head_handle;
+    merge_pass <= head_pass;
+    merge_recirculate <= recirculate;
+    merge_result <= result;
+    merge_egress <= a_egress;
+    merge_next_hop <= a_next_hop;
+    merge_a_labels <= a_labels;
+    merge_a_tc <= a_tc;
+    merge_b_labels <= b_labels;
+    merge_b_tc <= b_tc;
+    merge_continues <= continues;
+    merge_bind_label <= b_bind_label;
+    for (int count = 0; count <= IN_LSES; count++) begin
+      merge_a_is[count] <= (a_count == SEG_COUNT_W'(count));
+    end
+    for (int count = 0; count <= UPPER; count++) begin
+      merge_upper_is[count] <= (upper_count == 3'(count));
     end
   end
 
