@@ -27,7 +27,7 @@ export SYNTH_NETLIST = $(NETLIST)
 
 .PHONY: synth floorplan place cts groute route eco gds picture layout ci signoff views tools-check \
   check-targets check-targets-fails check-routed check-clock-tree check-clock-tree-fails \
-  views-readback-fails eco-size-up FORCE
+  views-readback-fails eco-size-up slot-gates FORCE
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
@@ -157,9 +157,16 @@ eco-size-up: $(LAYOUT_DIR)/final.odb
 	  grep -E "^(PASS|FAIL|LISTED|check_routed)" $(ECO_DIR)/check_routed_$$mode.log; \
 	done; exit $$status
 
+# The bench must fail on each clock gate of a context-buffer slot or of MERGE1 held open or shut,
+# since no hold mux stands behind them.
+slot-gates:
+	SLOT_GATES_SIM="$(SLOT_GATES_SIM)" SLOT_GATES_CELLS=$(SLOT_GATES_CELLS) SLOT_GATES_BUILD=$(SLOT_GATES_BUILD) \
+	  tests/cases/slot_gates/run.sh
+
 # CI: each step fails the target
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function
+	$(MAKE) slot-gates
 	$(MAKE) eco
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail.def --out $(SIGNOFF_DIR)/ci_early
 	$(MAKE) check-targets check-targets-fails
@@ -179,7 +186,7 @@ signoff:
 	  { echo "signoff/power_sources.toml differs from the feed points of the built grid"; exit 1; }
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) check-targets check-routed check-clock-tree xcheck-netlist slvt scan-shift views-readback-fails
+	$(MAKE) check-targets check-routed check-clock-tree xcheck-netlist slvt scan-shift views-readback-fails slot-gates
 
 # Hand-off views
 # The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and
