@@ -136,7 +136,7 @@ check-clock-tree: $(LAYOUT_DIR)/final.odb
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  CHECK_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/clock_tree.tcl \
 	    > $(LAYOUT_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|clock_tree|clock |  insertion)" $(LAYOUT_DIR)/clock_tree_$${mode}_$$corner.log; \
+	  grep -E "^(PASS|FAIL|clock_tree|clock |  insertion|  clock slew)" $(LAYOUT_DIR)/clock_tree_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 check-clock-tree-fails: $(LAYOUT_DIR)/final.odb

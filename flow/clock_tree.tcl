@@ -60,6 +60,30 @@ proc branch_of {net} {
   return $branch
 }
 
+# Input pins of the tree above a clock net: buffers, inverters, gates and the clock mux
+proc tree_inputs {net} {
+  global tree_inputs_of_net
+  if {[info exists tree_inputs_of_net($net)]} {
+    return $tree_inputs_of_net($net)
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      set above [$input getNet]
+      if {[$input isInputSignal] && $above ne "NULL" && [$above getSigType] eq "CLOCK"} {
+        lappend pins "[$inst getName]/[[$input getMTerm] getName]"
+        lappend pins {*}[tree_inputs $above]
+      }
+    }
+  }
+  set tree_inputs_of_net($net) [lsort -unique $pins]
+  return $tree_inputs_of_net($net)
+}
+
 # Sinks of each clock: register and latch clock pins and the SRAM clock pins
 foreach clock [all_clocks] {
   set name [get_property $clock name]
@@ -77,6 +101,9 @@ foreach clock [all_clocks] {
   set bank_sum [dict create]
   set bank_count [dict create]
   set counted 0
+  set worst_slew -1.0
+  set worst_slew_pin ""
+  set tree_pins {}
   foreach pin $sinks {
     set pin_name [get_full_name $pin]
 
@@ -100,6 +127,12 @@ foreach clock [all_clocks] {
     set inst [$block findInst $inst_name]
     set branch [branch_of [[$inst findITerm $pin_pin] getNet]]
     dict lappend branches $branch $late
+    lappend tree_pins {*}[tree_inputs [[$inst findITerm $pin_pin] getNet]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $pin_name
+    }
 
     if {[[$inst getMaster] isBlock]} {
       dict set srams $inst_name $late
@@ -116,6 +149,21 @@ foreach clock [all_clocks] {
   puts [format "clock %s (%s, %s): %d sinks on %d branches" $name $mode $corner $counted [dict size $branches]]
   puts [format "  insertion delay %.1f to %.1f ps, skew over all sinks %.1f ps (late arrivals)" \
     $earliest $latest [expr {$latest - $late_spread_low}]]
+
+  # Clock slew at the sinks and at every input of the tree above them. The SDC sets no clock
+  # path limit, so these are figures, and the sign-off holds the slew at the clock pins.
+  set worst_tree_slew -1.0
+  set worst_tree_pin ""
+  foreach name_of_pin [lsort -unique $tree_pins] {
+    set tree_pin [get_pins $name_of_pin]
+    set slew [expr {max([get_property $tree_pin slew_max_rise], [get_property $tree_pin slew_max_fall])}]
+    if {$slew > $worst_tree_slew} {
+      set worst_tree_slew $slew
+      set worst_tree_pin $name_of_pin
+    }
+  }
+  puts [format "  clock slew %.1f ps at the sinks (%s), %.1f ps at the %d tree cell inputs (%s)" \
+    $worst_slew $worst_slew_pin $worst_tree_slew [llength [lsort -unique $tree_pins]] $worst_tree_pin]
 
   # Skew inside each branch: the tree builder balances the sinks of one gate or of the free tree.
   set worst_branch ""
