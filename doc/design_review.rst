@@ -5,7 +5,9 @@ Laoag-SIDX design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 recomputed its budgets. Findings R1 to R17 came from that review, and cases
-C1 to C5 from a second pass over the fixed plan. Each fix below is part of
+C1 to C5 from a second pass over the fixed plan. Findings R18 to R21 came
+from the review of release 1.1, which put the context buffer's slot fields
+and the push unit's MERGE1 registers behind clock gates. Each fix below is part of
 the specification, and each row names the testbench run or the layout run
 that covers it.
 
@@ -207,3 +209,51 @@ that covers it.
        lists and keeps the old ones mapped to their old entries until every
        recirculating packet has returned.
      - ``test=chains`` (range switch with results fed back)
+   * - R18
+     - A slot gate has no hold mux behind it. Held open, it reloads its
+       slot at every lane edge, so descriptor A allocated to slot 3 leaves
+       with B's handle and labels. A first-entry gate held open rewrites a
+       waiting slot from the return register, which shows only when a first
+       entry waits in a slot that is not the oldest.
+     - Serious
+     - The bench must catch every such gate. Because the bench did not
+       change in 1.1, the 1.1 context buffer, with each gate taken as a load
+       enable on its flops, is also proved equal to release 1.0's.
+     - ``make slot-gates`` (each slot gate and the MERGE1 gate held open or
+       shut, 9 faults, all caught; a first-entry gate open in slot 3 alone
+       is caught by 9 of 12 runs), ``make context-equiv`` (the proof, and a
+       broken copy that must fail)
+   * - R19
+     - The plan predicted a die of 62,707 um\ :sup:`2` (204.44 x 306.72 um,
+       2.8% under 1.0) from the hold muxes alone, and the first floorplan
+       must confirm it.
+     - Minor
+     - The synthesized netlist lost the inverters on the muxes' feedback
+       too, so the floorplan's own arithmetic, written down before the run,
+       gave 203.04 x 304.56 um (61,838 um\ :sup:`2`). The first floorplan
+       came out exactly so, and the MERGE1 gate left the die unchanged.
+     - ``runs/outline_1_1.rst``
+   * - R20
+     - Placement reached each bank-strip region to the middle of its
+       channel with a fixed half-width of 3.13 um, half of 1.0's 6.33 um
+       channel. On channels of about 5.4 um the regions of two SEG banks
+       that face one channel overlap.
+     - Minor
+     - The half-width is half the measured gap to the macro that the pins
+       face. Every other figure that placement, the macro script and the
+       target check use comes from a query of the layout or from fixed kit
+       pitches.
+     - ``flow/place.tcl`` log (channel 5.397 um at each bank),
+       ``make check-targets``
+   * - R21
+     - A gate's enable is due at the gate's clock pin, ahead of the flops
+       behind it by the gate's delay and its subtree. The new level moved
+       the lane gate's pin about 294 ps ahead of the registers, and the
+       enable from ``lkp_valid`` missed by 32 ps after the tree.
+     - Serious
+     - The lane input register runs on the free clock, so the port's valid
+       and ready leave the lane gate's enable. Every other gate enable comes
+       from registers, and the judgement of the remaining enable-held
+       groups uses the enable's arrival at a gate's clock pin.
+     - ``runs/release_1_1.rst`` (timing after the tree and at sign-off)
+

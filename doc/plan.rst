@@ -495,7 +495,20 @@ buffer can fill. We accept that cost and state it in the interface
 specification. A buffer of about 12 slots would remove it at about 7,000
 more flops, which is not worth it while the stated rates hold.
 
-The output buffer holds two entries per lane as a shift pair. The head
+ASAP7's flops have no enable, so a held register costs a 2:1 mux per bit.
+Each slot therefore has three clock gates, one for each group of fields
+that one event writes: the descriptor at allocation, the first entry and
+the second entry. The gates open on the decoded allocation strobe and on
+the return register's one-hot selects, and their flops load without a
+mux. The completion flag ``slot_done``, which three events write, keeps its
+mux. The MERGE1 registers of the push unit have a gate of their own, open
+whenever MERGE1 can move on. Because no mux holds these flops, a gate that
+stays open when it should close corrupts a waiting slot at once, and the
+testbench catches each such fault.
+
+The output buffer holds two entries per lane as a shift pair, and keeps
+its hold muxes. Its enable comes from ``hdr_ready``, which arrives too late
+for a gate's clock pin. The head
 register drives ``hdr_desc`` and ``hdr_valid`` directly, and ``hdr_ready``
 feeds only the load enables of the two registers. No path then runs from an
 input port to an output port, and a single-cycle ready pulse cannot
@@ -708,11 +721,14 @@ is 1.5 times as tall as it is wide only to within about 0.4%. The die, which
 is what the chip reserves, is exactly 1.5. It is 2.16 um taller than the
 core at top and bottom, the least margin that keeps the rows on the M2 and
 M4 track patterns, and the side margins take the rest in whole sites
-(1.08 um at 205.20 x 306.72 um of core, so 207.36 x 311.04 um of die).
+(1.728 um at 199.584 x 300.240 um of core, so 203.04 x 304.56 um of die).
 
-With about 13,800 um\ :sup:`2` of cells (estimate) and 28,090 um\ :sup:`2`
-of macros, the core is about 205.7 um wide and 308.6 um tall. Descriptors
-cross it from west to east, over the short side.
+The synthesized netlist of release 1.1 has 11,230 um\ :sup:`2` of cells
+(scan-flop sizes) and the macros take 28,090 um\ :sup:`2`. With about
+80 um\ :sup:`2` of taps that fills 65.8% of the core, the nearest to 66% that
+the steps allow. The die is 61,838 um\ :sup:`2`, 4.1% smaller than release
+1.0's 64,497 um\ :sup:`2`. Descriptors cross it from west to east, over the
+short side.
 
 Macro rows
 ----------
@@ -721,7 +737,7 @@ Banks 0 to 7 form a row flush with the north edge of the core, and banks 8
 to 15 a row flush with the south edge. Each row holds the 8 SEG macros in
 pairs whose pin edges face a shared channel, and the 8 ADJ macros in stacks
 of two (84 um, the SEG height) that also face channels. A row is 167.2 um of
-macro width with six channels of 5 to 6 um. The channels carry pin-access
+macro width with six channels of 5.4 um (6.3 um in release 1.0). The channels carry pin-access
 routing only, under placement blockages, and no short row beside a macro
 then needs taps. Halos are 1 um or less. The macros block M1 to M4 only, and
 wires, the north pins included, cross them on M5 to M7.
@@ -743,15 +759,15 @@ SRAM's own clock-to-output leaves the cycle room for the wire.
 Centre band
 -----------
 
-The band between the rows (about 140.6 um) holds the crossbar and the lanes.
+The band between the rows (about 130 um) holds the crossbar and the lanes.
 A strip of about 7 um along each inner edge holds that row's bank logic
 (arbiters, BADDR, bank mux, BRD, clock gates) and the hold buffers of its
 SRAM inputs, next to the row's macros. Each bank's logic is held by a placement
 region of about 19.9 x 9.7 um under its SEG macro. Without it the placer put
 bank address registers up to 150 um from their SRAMs and the read register
 inside the band. Between the strips the lanes run west
-to east as horizontal stripes, lane 0 to the north, about 31 um each at
-``LANES`` = 4 and 25 um at 5. Input registers, classifiers and context
+to east as horizontal stripes, lane 0 to the north, about 32 um each at
+``LANES`` = 4 and 26 um at 5. Input registers, classifiers and context
 buffers lie at the west end of a stripe, the request port in the middle, and
 the merge and output buffer at the east end. Each bank's 160-bit word runs
 vertically from its strip across all lane stripes. Each lane taps every bank
@@ -775,7 +791,7 @@ The APB unit sits at the top of the band near the middle of the north edge.
       |  banks 8-15                                  84 um |
       +---------------------------------------------------+
 
-The picture below shows the routing of the release layout as track usage,
+The picture below shows the routing of the release 1.1 layout as track usage,
 drawn by ``make picture``. The die is drawn twice, with the horizontal
 layers M2, M4 and M6 on the left and the vertical layers M3, M5 and M7 on
 the right. Each 2 um tile is coloured by the length of signal wire on those
@@ -783,8 +799,8 @@ layers over the length of track still free once the SRAM obstructions and
 the supply straps are taken out. We draw usage rather than the wires,
 because at this scale one pixel spans about ten tracks. Between the macro
 rows the horizontal layers are 38% used on average and the vertical layers
-27%. The fullest horizontal tiles (up to 77%) run along the two bank strips
-and around the return crossbar, and the fullest vertical ones (up to 78%)
+27%. The fullest horizontal tiles (up to 82%) run along the two bank strips
+and around the return crossbar, and the fullest vertical ones (up to 76%)
 lie over the crossbar and in the column at the east edge of S2 and S10,
 where the bank words cross the band. Note that the placer keeps lanes 0 and
 3 as stripes, but splits lanes 1 and 2 into a small western part and a large
@@ -831,9 +847,20 @@ Clock and scan structure
 One core clock tree is built from ``clk``. It feeds all core registers and
 the 32 SRAM clock pins, with no separate macro tree. Each lane and each bank
 has an integrated clock gate (``sidx_clock_gate``), whose test enable is
-``scan_en`` and whose enable is forced to 1 during reset. The arbitration
-state (bank arbiters and their copies in the lanes) stays on the ungated
-tree. The APB registers have a small tree from the output of
+``scan_en`` and whose enable is forced to 1 during reset. Below each lane
+gate sit the 24 slot gates of its context buffer and its MERGE1 gate, 120
+gates in all. The arbitration state (bank arbiters and their copies in the
+lanes) and the lane input registers stay on the ungated tree.
+
+A gate's enable is due at the gate's clock pin, which the tree places ahead
+of the flops behind it by the gate's own delay and its subtree. With the
+slot gates below it, a lane gate's clock pin comes about 290 ps ahead of the
+mean register clock at SS. The enable therefore takes only register outputs
+(the port reset, the input register's valid bit and the busy flags of the
+context buffer and the push unit). The input register itself runs on the
+free clock, so that ``lkp_valid`` and ``lkp_ready`` need not open the gate
+in the cycle that a descriptor arrives. That descriptor opens it one cycle
+later, for the edge that allocates its slot. The APB registers have a small tree from the output of
 ``sidx_clock_mux``. Because port budgets count from the mean clock arrival
 at the registers, the tree keeps the port registers at the west and east
 edges close to that mean.
@@ -862,7 +889,9 @@ The SDC sets no slew limit on clock paths, so the check reads no clock
 slew. The sign-off limits the slew at the register clock pins itself.
 
 Full scan uses 48 chains balanced to within one flop, about 480 flops each,
-stitched by location after the first global placement. A lockup latch sits
+stitched by location after the first global placement. Neighbours in a
+chain often sit behind different slot gates, whose clocks differ by up to
+about 30 ps at FF, so most hold buffers of the layout are on scan inputs. A lockup latch sits
 wherever a chain passes from one clock tree to the other. A synchronizer's
 first stage is never the last flop before a lockup latch or a chain's
 ``scan_out``, so that in function its output still reaches only its second
@@ -891,19 +920,24 @@ The outline is fixed from the first full synthesis, which also decides
 
    * - Item
      - Value
-   * - Cells at trial synthesis
+   * - Cells at trial synthesis (release 1.0)
      - 91,462 (41,004 um2 with the macros)
+   * - Cells at synthesis, release 1.1
+     - 64,134 (38,749 um2 with the macros)
    * - ``LANES`` chosen
      - 4
 
-The count is 20% above the estimate of about 76,000, and ``LANES`` = 3 would
-come nearer it (about 72,700 cells). We keep 4, because the throughput target
-of 5.8 G descriptors/s needs four lanes at one descriptor per lane per clock
-(three give 4.35 G/s). The excess is mostly in the context buffers. ASAP7's
-flip-flops have no enable input, so every slot field that holds its value
-costs a 2:1 mux, and a lane's buffer came to about 11,500 cells against the
-estimate of 7,000. The count is well inside the sign-off's ceiling of
-152,000 cells.
+The trial count was 20% above the estimate of about 76,000. We kept 4 lanes,
+because the throughput target of 5.8 G descriptors/s needs four lanes at one
+descriptor per lane per clock (three give 4.35 G/s). The excess was mostly in
+the context buffers. ASAP7's flip-flops have no enable input, so every slot
+field that held its value cost a 2:1 mux (AO32) and an inverter on the
+flop's QN, and a lane's buffer came to 11,483 cells against the estimate of
+7,000. Release 1.1 puts the slot fields and the MERGE1 registers behind
+clock gates (see Context and output buffers). That takes out 13,836 hold
+muxes (AO32 cells fall by 14,148 and INVx1 by 12,995), and a lane's buffer
+falls to 5,400 cells.
+The count is well inside the sign-off's ceiling of 152,000 cells.
 
 Cells
 -----
@@ -927,7 +961,7 @@ Cells
    * - APB, core registers, table port, synchronizers
      - 5,000
    * - Total at synthesis
-     - about 79,000 (91,462 measured, see below)
+     - about 79,000 (64,134 measured in release 1.1, see below)
    * - SRAM input hold buffers, added in layout
      - 4,000 to 8,000
 
@@ -959,7 +993,10 @@ Area
      - 230 to 470 um\ :sup:`2`, under one point of utilization
 
 Taps (0.03 um\ :sup:`2` each, one within 30 um of each cell) add about
-0.2 points.
+0.2 points. Release 1.1 measured 11,230 um\ :sup:`2` of cells at the
+floorplan and a core of 199.584 x 300.240 um. Its clock tree stage added
+8,886 hold buffers, most of them on scan inputs between flops behind
+different slot gates (see Clock and scan structure).
 
 Track budget
 ------------
