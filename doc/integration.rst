@@ -19,7 +19,7 @@ The floorplan script sizes the core from the synthesized area for 66%
 utilization, 1.5 times as tall as it is wide to within its steps of 2.16 um
 (8 rows) in height and 0.432 um (8 sites) in width. The die then takes
 exactly the same ratio. It is 2.16 um taller than the core at top and bottom,
-which keeps the rows on the M2 and M4 track patterns, and 1.08 um wider at
+which keeps the rows on the M2 and M4 track patterns, and 1.728 um wider at
 each side, so no cell lies closer than that to the west or east edge.
 
 .. list-table::
@@ -30,18 +30,18 @@ each side, so no cell lies closer than that to the west or east edge.
      - Die
      - Core
    * - Size
-     - 207.36 x 311.04 um (64,497.5 um\ :sup:`2`)
-     - 205.20 x 306.72 um
+     - 203.04 x 304.56 um (61,837.9 um\ :sup:`2`)
+     - 199.584 x 300.240 um
    * - Lower left corner
      - (0, 0)
-     - (1.08, 2.16)
+     - (1.728, 2.16)
    * - Upper right corner
-     - (207.36, 311.04)
-     - (206.28, 308.88)
+     - (203.04, 304.56)
+     - (201.312, 302.40)
 
-The core has been fixed since RTL freeze. The die was narrowed by 2.16 um
-after it, so that the outline that the chip reserves is 1.5 times as tall
-as it is wide as well, and the SIZE line of the LEF abstract gives it.
+The outline was derived again for release 1.1 and fixed at its RTL freeze
+(commit 0d05767). Release 1.0's outline is in its own commit c1bba62. The
+SIZE line of the LEF abstract gives the die.
 
 Signals route on M1 to M7. M8 and M9 belong to the chip, which may route
 over the block on those two layers only. The abstract obstructs M1 to M7
@@ -90,17 +90,17 @@ Every signal pin sits on the die edge, and the south edge has none.
      - M5
      - 98
 
-West and east pins lie between the two macro rows (y = 87.40 to 223.62 um),
+West and east pins lie between the two macro rows (y = 87.40 to 217.14 um),
 which ``flow/pins.tcl`` cuts into one stripe per lane, lane 0 at the north end
-(34.05 um each at ``LANES`` = 4). A lane's pins run from north to south
+(32.43 um each at ``LANES`` = 4). A lane's pins run from north to south
 within its stripe as valid, ready, then the descriptor bits from the lowest
 index up. They are spread evenly over the stripe and alternate between M4
 and M6, starting on M4. For example, ``lkp_valid[1]`` is the 195th west pin
-from the north, on M4 at y = 189.468 um, and ``lkp_ready[1]`` follows it on
+from the north, on M4 at y = 184.620 um, and ``lkp_ready[1]`` follows it on
 M6. The lookup stage and the header editor should take the same order, so
 that each lane's wires run straight across.
 
-North pins are spread evenly over the core width, about 1.12 um apart, in
+North pins are spread evenly over the core width, about 1.09 um apart, in
 this order from west to east:
 
 * ``scan_in[k]`` and ``scan_out[k]`` side by side for chains 0 to 23,
@@ -111,7 +111,7 @@ this order from west to east:
 * the scan pairs of chains 24 to 47.
 
 The clocks thus enter near the middle of the north edge (``clk`` at
-x = 109.308 um). Each pin is placed on the nearest track of its layer, and
+x = 106.956 um). Each pin is placed on the nearest track of its layer, and
 its shape reaches in from the die edge (0.024 x 0.084 um on M4 and M5,
 0.032 x 0.070 um on M6).
 
@@ -281,7 +281,7 @@ The two ADJ macros of a stack stand one above the other, the lower bank
 number at the bottom, with 0.24 um between them, and the stack grows into
 the centre band so that the row stays flush with the edge. The two halves
 of a pair face each other with their pin edges across a channel, and the
-six channels share the width that the macros leave (6.333 um each in the
+six channels share the width that the macros leave (5.397 um each in the
 present floorplan). The orientations keep the M4 pin edge vertical and put
 each macro's clock, address and enable pins next to its bank logic in the
 centre band. A mirrored macro moves by half an M4 track into the region, so
@@ -296,7 +296,7 @@ In a flat build of the chip, the block's instances sit under the slice's
 instance path, and the region is the area that the block's core would take
 in the chip. Both are given to the procedure. For example, with the lower
 left corner of slice ``k``'s block outline at ``origin($k)``, and the core
-of 205.20 x 306.72 um at ``core_x``, ``core_y`` inside the outline (see
+of 199.584 x 300.240 um at ``core_x``, ``core_y`` inside the outline (see
 Outline), all in um:
 
 .. code-block:: tcl
@@ -307,7 +307,7 @@ Outline), all in um:
      set left [expr {$x + $core_x}]
      set bottom [expr {$y + $core_y}]
      laoag_sidx::place_macros -prefix "u_slice_$k/" \
-       -region [list $left $bottom [expr {$left + 205.20}] [expr {$bottom + 306.72}]]
+       -region [list $left $bottom [expr {$left + 199.584}] [expr {$bottom + 300.24}]]
    }
 
 The prefix must end with the hierarchy divider, and the bank index is read
@@ -357,10 +357,10 @@ The grid of the block ends at M7.
      - 10.8 um
      - supply pins
 
-The M7 straps are the supply pins, 19 of each supply, over the full core
-height (y = 2.151 to 308.889 um). VSS straps are centred at
-x = 3.08 + 10.8k um and VDD straps at x = 8.48 + 10.8k um, for k = 0 to 18,
-so the two supplies alternate 5.4 um apart.
+The M7 straps are the supply pins, 19 of VSS and 18 of VDD, over the full
+core height (y = 2.151 to 302.409 um). VSS straps are centred at
+x = 3.728 + 10.8k um for k = 0 to 18 and VDD straps at x = 9.128 + 10.8k um
+for k = 0 to 17, so the two supplies alternate 5.4 um apart.
 
 The M8 straps of the chip run horizontally across the block and must meet
 each M7 strap of their own supply with vias. The block is analysed for this
@@ -371,9 +371,9 @@ chip grid over it:
 * the first VDD strap centred 5.4 um above the lower edge of the die and the
   first VSS strap 16.2 um above it.
 
-The VDD straps then lie at y = 5.4 + 21.6k um (k = 0 to 14) and the VSS
-straps at y = 16.2 + 21.6k um (k = 0 to 13), which gives 285 VDD and 266
-VSS feed points. ``flow/power_sources.tcl`` finds these crossings on the
+The VDD straps then lie at y = 5.4 + 21.6k um and the VSS straps at
+y = 16.2 + 21.6k um, both for k = 0 to 13, which gives 252 VDD and 266 VSS
+feed points. ``flow/power_sources.tcl`` finds these crossings on the
 built grid, and ``signoff/power_sources.toml`` holds them. The static IR
 analysis of the sign-off feeds the grid at exactly these points, with
 3.0 mW for each SEG macro and 1.2 mW for each ADJ macro (67.2 mW for the 32,
@@ -410,11 +410,14 @@ Clocks and port timing
 
 The two clocks are asynchronous. The block builds its own core clock tree
 from ``clk``, with a clock gate in each lane and bank, and a small APB tree
-behind its clock mux. The chip delivers each clock to its north pin and
-balances it against the block's insertion delay, which the timing models
-give as their clock tree paths. The table gives that delay on the release
-layout, from the pin to the register clock pins, read by ``make
-check-clock-tree`` (range) and by the sign-off (mean at the registers).
+behind its clock mux. Below each lane gate sit the 24 slot gates of the
+lane's context buffer and one gate for its MERGE1 registers, 120 gates in
+all, and the lane input registers stay on the free clock. The chip delivers
+each clock to its north pin and balances it against the block's insertion
+delay, which the timing models give as their clock tree paths. The table
+gives that delay on the release layout, from the pin to the register clock
+pins, read by ``make check-clock-tree`` (range) and by the sign-off (mean
+at the registers).
 
 .. list-table:: Clock insertion delay
    :header-rows: 1
@@ -426,20 +429,24 @@ check-clock-tree`` (range) and by the sign-off (mean at the registers).
      - Mean at the registers
    * - ``clk``
      - SS
-     - 297.7 to 406.3 ps
-     - 341.9 ps
+     - 343.8 to 468.1 ps
+     - 381.3 ps
    * - ``clk``
      - FF
-     - 165.4 to 223.5 ps
-     - 191.4 ps
+     - 187.9 to 251.3 ps
+     - 212.4 ps
    * - ``pclk``
      - SS
-     - 202.9 to 244.2 ps
-     - 226.2 ps
+     - 215.6 to 264.0 ps
+     - 239.7 ps
    * - ``pclk``
      - FF
-     - 110.1 to 135.4 ps
-     - 124.7 ps
+     - 117.5 to 143.2 ps
+     - 131.0 ps
+
+The table holds for func. In shift, ``clk`` has the same range, and its
+mean at the registers, the APB registers included, is 381.4 ps at SS and
+212.5 ps at FF.
 
 The timing models cover two corners, each written in a session that loads
 only that corner's libraries: ``laoag_sidx_slow.lib`` at SS (0.63 V,
@@ -597,7 +604,7 @@ their LEF pins. Every figure that rests on them is therefore an estimate:
 the slack of paths into and out of the SRAMs (the bank cycles X2 and X3),
 the timing models' arcs that pass through them, the static IR drop, which
 uses 3.0 mW for each SEG macro and 1.2 mW for each ADJ macro, and the power,
-of which the SRAMs are about 99.5 of 127.6 mW at TT. DRC and LVS do not see
+of which the SRAMs are about 99.5 of 123.1 mW at TT. DRC and LVS do not see
 inside the macros.
 
 Status
