@@ -27,7 +27,7 @@ export SYNTH_NETLIST = $(NETLIST)
 
 .PHONY: synth floorplan place cts groute route eco gds picture layout ci signoff views tools-check \
   check-targets check-targets-fails check-routed check-clock-tree check-clock-tree-fails \
-  views-readback-fails eco-size-up slot-gates FORCE
+  views-readback-fails eco-size-up slot-gates context-equiv FORCE
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
@@ -163,10 +163,15 @@ slot-gates:
 	SLOT_GATES_SIM="$(SLOT_GATES_SIM)" SLOT_GATES_CELLS=$(SLOT_GATES_CELLS) SLOT_GATES_BUILD=$(SLOT_GATES_BUILD) \
 	  tests/cases/slot_gates/run.sh
 
+# The context buffer, each gate taken as a load enable, must prove equal to release 1.0's, and
+# broken copies must not.
+context-equiv:
+	CONTEXT_EQUIV_BUILD=$(BUILD)/context_equiv tests/cases/context_equiv/run.sh
+
 # CI: each step fails the target
 ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function
-	$(MAKE) slot-gates
+	$(MAKE) slot-gates context-equiv
 	$(MAKE) eco
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail.def --out $(SIGNOFF_DIR)/ci_early
 	$(MAKE) check-targets check-targets-fails
@@ -186,7 +191,7 @@ signoff:
 	  { echo "signoff/power_sources.toml differs from the feed points of the built grid"; exit 1; }
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) check-targets check-routed check-clock-tree xcheck-netlist slvt scan-shift views-readback-fails slot-gates
+	$(MAKE) check-targets check-routed check-clock-tree xcheck-netlist slvt scan-shift views-readback-fails slot-gates context-equiv
 
 # Hand-off views
 # The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and
