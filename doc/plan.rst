@@ -1207,12 +1207,25 @@ floorplan and scan rules above (outline, utilization, blockages and halos,
 pin sides and layers, macro orientation, chain count and balance, routing
 layers).
 
-Three mutants of the sign-off's draw survive the bench, and they stay
-listed here. In the output buffer of lane 1, bit 1 of ``buffer_count`` held
-at 0 at the input of the increment changes nothing, because the count is
-incremented only from 0 or 1, where that bit is already 0. The other two
-hold the enable of the lane 2 and lane 3 clock gates at 1. Every register
-behind a lane gate holds its value whenever the gate would be closed, so
-only power changes, and a bench that may not look inside the design cannot
-see it. ``make check-clock-tree`` does not catch them either, since it
-times the tree and does not simulate the gates.
+Two mutants of the sign-off's draw on the release 1.1 RTL survive the
+bench (28 of 30 caught, 20 of 20 in control logic), and they stay listed
+here. In the output buffer of lane 1, bit 1 of ``buffer_count`` held at 0 at
+the input of the increment changes nothing, because the count is
+incremented only from 0 or 1, where that bit is already 0. The other holds
+the enable of the lane 3 clock gate at 1. Every register behind a lane gate
+holds its value whenever the gate would be closed, so only power changes,
+and a bench that may not look inside the design cannot see it. ``make
+check-clock-tree`` does not catch it either, since it times the tree and
+does not simulate the gates. Release 1.0 had a third survivor of the same
+kind on lane 2's gate, and its enable expression changed in 1.1.
+
+The slot gates and the MERGE1 gate have no hold mux behind them, so a gate
+held open or shut changes the results. ``make slot-gates`` runs the bench on
+copies of the RTL with each kind of gate held open or shut, and with one
+slot's first-entry gate alone held open, and the bench fails on every copy
+(9 of 9). ``make context-equiv`` proves the context buffer, with each gate
+taken as a load enable on its flops, equal to release 1.0's for every input
+sequence. It compares the pointers, the completion flags and the control
+outputs in every cycle, and each slot's fields and the head outputs once
+they were written after the last reset, since both releases hold undefined
+values before that.
