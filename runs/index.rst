@@ -99,3 +99,27 @@ those figures are estimates.
      - 0
      - 0 markers
      - die 64,497 um\ :sup:`2`, cells 17,016 um\ :sup:`2`
+   * - ``outline_1_1.rst``, first 1.1 netlist, commit 50ab04d
+     - global route (estimated wires)
+     - -63.9
+     - -149.6
+     - +9.9
+     - 0
+     - not run
+     - die 61,838 um\ :sup:`2`, 66.12% at the floorplan
+   * - ``outline_1_1.rst``, input register on the free clock, commit bea48f5
+     - routed, ECO (router's extraction)
+     - +22.4
+     - 0
+     - +5.9
+     - 0
+     - 0 router violations
+     - die 61,838 um\ :sup:`2`
+   * - ``release_1_1.rst``, clean rebuild of commit ead11d4 (layout of 0d05767)
+     - whole sign-off
+     - +19.2
+     - 0
+     - +3.7
+     - 0
+     - 0 markers
+     - die 61,838 um\ :sup:`2`, cells 15,438 um\ :sup:`2`
