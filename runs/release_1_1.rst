@@ -185,3 +185,57 @@ the output buffer. The context read launches from registers behind the slot
 gates. The tree balanced the gated branches against MERGE1, so the read does
 not launch later than MERGE1 captures, and its slack moved by 11 ps with the
 new placement.
+
+Cells by unit at synthesis
+--------------------------
+
+The floorplan stage counts the synthesized netlist by unit, four lanes
+together. The sign-off counts 32 fewer cells than the synthesis log in
+1.1 (64,102), as it did in 1.0 (91,430).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - 1.0
+     - 1.1
+   * - Banks (16)
+     - 6,382
+     - 6,401
+   * - Context buffers
+     - 45,932
+     - 21,600
+   * - Lane clock gates
+     - 14
+     - 12
+   * - Lane input and classifier
+     - 678
+     - 676
+   * - Push units
+     - 16,822
+     - 13,938
+   * - Request ports
+     - 11,521
+     - 11,478
+   * - Cells at the top level
+     - 4,492
+     - 4,409
+   * - APB unit
+     - 1,613
+     - 1,630
+   * - Core registers
+     - 1,919
+     - 1,930
+   * - Range hold
+     - 386
+     - 360
+   * - Return crossbar
+     - 1,677
+     - 1,675
+   * - Synchronizers, clock mux
+     - 26
+     - 25
+   * - Total (synthesis log count)
+     - 91,462
+     - 64,134
