@@ -252,8 +252,9 @@ that covers it.
        enable from ``lkp_valid`` missed by 32 ps after the tree.
      - Serious
      - The lane input register runs on the free clock, so the port's valid
-       and ready leave the lane gate's enable. Every other gate enable comes
-       from registers, and the judgement of the remaining enable-held
-       groups uses the enable's arrival at a gate's clock pin.
-     - ``runs/release_1_1.rst`` (timing after the tree and at sign-off)
+       and ready leave the lane gate's enable, which now takes register
+       outputs only. The remaining enable-held groups were judged by their
+       enable's arrival at a would-be gate's clock pin.
+     - ``runs/outline_1_1.rst`` (the missed enable), ``runs/release_1_1.rst``
+       (sign-off timing, other enable-held registers)
 

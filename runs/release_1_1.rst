@@ -239,3 +239,77 @@ together. The sign-off counts 32 fewer cells than the synthesis log in
    * - Total (synthesis log count)
      - 91,462
      - 64,134
+
+Other enable-held registers
+---------------------------
+
+Every other register group that holds its value under a condition was
+judged by its hold muxes in the 1.1 netlist and by the arrival of its
+enable on the 1.0 layout at SS, against a gate whose clock pin sits as far
+ahead of its flops as a lane gate's (187 to 214 ps). The muxes were counted
+as flops whose D input reaches their own output within five cells. A gate
+costs about 0.5 um\ :sup:`2` with its reset term and a clock buffer, and
+each adds a branch that the tree must balance, so groups under about 32
+bits an enable were not worth one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 14 14 26
+
+   * - Group
+     - Bits
+     - Hold muxes
+     - Gate slack (ps)
+     - Outcome
+   * - Push unit, MERGE1
+     - 387 x 4
+     - 1,548
+     - +211 to +284
+     - gated in 1.1
+   * - Push unit, output buffer
+     - 640 x 4
+     - 2,560
+     - -62 to +22
+     - kept: its enable starts at ``hdr_ready``
+   * - Request queues
+     - 128 x 4
+     - 512
+     - -105 to -47
+     - kept: the enable passes the lane's arbiter copies
+   * - Continuation queues
+     - 60 x 4
+     - 240
+     - -84 to -9
+     - kept: enable too late
+   * - Core registers, accepted command and table word
+     - 183
+     - 183
+     - +5 to +160
+     - kept in 1.1
+   * - Core registers, read word
+     - 160
+     - 160
+     - +186 to +209
+     - kept in 1.1
+   * - Core registers, ranges in force
+     - 90
+     - 90
+     - +48
+     - kept: small gain
+   * - APB table read word and staged table words
+     - 160, 5 x 32
+     - 320
+     - over +3,800
+     - kept: 100 MHz domain, area only
+   * - Arbiter copies and pointers, counts, ``slot_done``, pointers
+     - 1 to 8 an enable
+     - 272
+     - mostly negative
+     - kept: too few muxes an enable
+
+The core registers' command, table word and read word would save 343 muxes
+(about 0.5% of the cells) and have room for gates. They are the ends of
+the APB crossing, which the crossing check reads as qualified loads, and we
+left them as they are in this release rather than change that structure
+for so little. The figures of this judgement are from an own STA session on
+the 1.0 sign-off's parasitics at SS and are estimates for the 1.1 layout.
