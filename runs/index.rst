@@ -123,3 +123,11 @@ those figures are estimates.
      - 0
      - 0 markers
      - die 61,838 um\ :sup:`2`, cells 15,438 um\ :sup:`2`
+   * - ``scan_stitch_by_branch.rst``, trial on a copy of the 1.1 build, not kept
+     - global route (estimated wires)
+     - +1.9
+     - 0
+     - +9.2
+     - 0
+     - not run
+     - 3,549 hold buffers after the tree (8,886 in 1.1)
