@@ -131,3 +131,11 @@ those figures are estimates.
      - 0
      - not run
      - 3,549 hold buffers after the tree (8,886 in 1.1)
+   * - ``release_1_1.rst``, release 1.1, commit 58add71
+     - whole sign-off, release bars
+     - +19.2
+     - 0
+     - +3.7
+     - 0
+     - 0 markers
+     - die 61,838 um\ :sup:`2`, cells 15,438 um\ :sup:`2`

@@ -36,12 +36,42 @@ that of the development build of commit 0d05767, on which the pictures, the
 views and the integration figures were taken. The project's own checks ran on
 the same build and passed.
 
+Release run
+-----------
+
+Release 1.1 is commit 58add71, which holds the renewed record. ``make
+signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of it, beside the
+locked limits, with ``build/`` linked to a new, empty folder. Synthesis,
+every layout stage and the views were rebuilt, the views were read back,
+the sign-off ran with the release bars, and the project's own checks
+followed. It took 73 minutes.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 897 s
+   PASS  mutants      2 of 2 items passed, 1679 s
+   PASS  drc          3 of 3 items passed, 1694 s
+   PASS  clocks       13 of 13 items passed, 2932 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS laoag_sidx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The final DEF is equal byte for byte to that of the plain clean rebuild, and
+every figure of the report equals that run's. The own checks passed: the
+target check 10 of 10, the routed database 11 of 11 in each mode, the clock
+tree in both modes at SS and FF, the four-state reset check on the netlist,
+the SLVT share (0.91% at synthesis, 10.39% final), the scan shift through
+all 48 chains, the view read-back 21 of 21 with its 4 broken copies failing,
+the slot-gate faults 9 of 9 caught, and the context buffer proof with both
+broken copies failing.
+
 Before and after
 ----------------
 
 Release 1.0 figures are from its release run (runs/release_1_0.rst) and 1.1
-figures from the clean rebuild above, whose layout the release run below
-repeats. Slack is the sign-off's, with 5% OCV and the SRAMs' 10% derate.
+figures from the clean rebuild above, whose layout and figures the release
+run repeated. Slack is the sign-off's, with 5% OCV and the SRAMs' 10% derate.
 Paths through the SRAMs, the IR drop and the power rest on typical-only SRAM
 views and are estimates.
 

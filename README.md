@@ -4,50 +4,53 @@ Laoag-SIDX is the SR-MPLS binding-SID and adjacency-SID expander of one router i
 
 ![layout](doc/images/layout.png)
 
-The picture is drawn by `make picture` from the final DEF of the release layout (commit d626dae, rebuilt unchanged by the release run): the SRAMs outlined and labelled by bank (S for SEG, A for ADJ), the cells coloured by unit, no routing. doc/plan.rst (Floorplan) shows the routing as track usage.
+The picture is drawn by `make picture` from the final DEF of the release 1.1 layout (commit 0d05767, rebuilt unchanged by the release run): the SRAMs outlined and labelled by bank (S for SEG, A for ADJ), the cells coloured by unit, no routing. doc/plan.rst (Floorplan) shows the routing as track usage.
 
 ## Release
 
-**Release 1.0** is commit c1bba62. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it, with every stage and view rebuilt into an empty folder, ended `SIGNOFF PASS laoag_sidx: 30 passed; not applicable: frozen, antenna, levels, faults`, and the project's own checks that it runs then passed (runs/release_1_0.rst). The hand-off views were written and read back, and the committed LEF and pin order equal the rebuilt ones.
+**Release 1.1** is commit 58add71. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it, with every stage and view rebuilt into an empty folder, ended `SIGNOFF PASS laoag_sidx: 30 passed; not applicable: frozen, antenna, levels, faults`, and the project's own checks that it runs then passed (runs/release_1_1.rst). Release 1.1 puts the context buffer's slot fields and the MERGE1 registers behind clock gates instead of hold muxes: 64,102 cells at synthesis instead of 91,430, a die of 61,838 um2 instead of 64,497, and 123.1 mW at the workload instead of 127.6 (estimates). The bench's counts are 1.0's exactly.
+
+Release 1.0 is commit c1bba62 (runs/release_1_0.rst). It rebuilds from a clone of that commit with the same command: `git clone` this repository, `git checkout c1bba62`, link `build/` to an empty folder, and run `make signoff SIGNOFF_FLAGS=--release`.
 
 ## Targets and results
 
-Figures come from the release run on commit c1bba62 (runs/release_1_0.rst), whose layout equals that of the clean rebuild of commit d626dae (runs/outline_ratio.rst), and its own checks. The DRC row adds the five further draws of runs/drc_draws.rst. SRAM timing, IR drop and power rest on typical-only SRAM views and are estimates.
+Figures come from the plain clean rebuild of commit ead11d4, whose layout the release run repeated byte for byte (runs/release_1_1.rst), and its own checks. The DRC row adds the further draws of runs/drc_draws.rst. SRAM timing, IR drop and power rest on typical-only SRAM views and are estimates.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
-| Core clock at SS (0.63 V, 100 C) | 1.45 GHz, 689.6 ps | setup +19.6 ps in func at SS, TNS 0 |
+| Core clock at SS (0.63 V, 100 C) | 1.45 GHz, 689.6 ps | setup +19.2 ps in func at SS, TNS 0 |
 | APB clock | 100 MHz, asynchronous | 10 ns, own tree; crossings check passes (handshake with two-stage synchronizers) |
 | Uncertainty | setup 20 ps core, 300 ps APB; hold 8 ps | in both modes' SDC, held at every corner |
-| I/O budgets | 250 ps in, 310 ps out, 5 ns APB | all ports timed; port register skew 12.5 ps at SS (bar 34.5 ps) |
-| Setup at SS, hold at FF, func | 0 ps | +19.6 ps, +9.6 ps (TT: +116.0, +15.2 ps) |
-| Setup at SS, hold at FF, shift (100 MHz) | 0 ps | +3,666.5 ps, +9.6 ps |
+| I/O budgets | 250 ps in, 310 ps out, 5 ns APB | all ports timed; port register skew 17.0 ps at SS (bar 34.5 ps) |
+| Setup at SS, hold at FF, func | 0 ps | +19.2 ps, +3.7 ps (TT: +114.5, +9.2 ps) |
+| Setup at SS, hold at FF, shift (100 MHz) | 0 ps | +3,672.6 ps, +4.3 ps |
 | Full scan | 48 balanced chains | 48 chains of 484 to 485 flops, 13 lockup latches; shift simulated through every chain |
-| Clock gating | every lane and bank | 20 gates (4 lanes, 16 banks) |
-| Outline | 1.5 x width, 66% at start, die at most 65,200 um2 | die 207.36 x 311.04 um (1.5000, 64,497 um2); core 205.20 x 306.72 um, 66.2% at the floorplan, 71.7% after layout |
+| Clock gating | every lane and bank | 120 gates: 4 lanes, 16 banks, 24 context-buffer slot gates and one MERGE1 gate in each lane |
+| Outline | 1.5 x width, 66% at start, die at most 65,200 um2 | die 203.04 x 304.56 um (1.5000, 61,838 um2); core 199.584 x 300.240 um, 65.75% at the floorplan, 72.6% after layout |
 | Pins | descriptors west in, east out on M4 and M6; APB and scan north on M5 | 2,247 pins on their edges and layers |
 | Routing layers | signals on M1 to M7 | nothing above M7; overflow 0, router violations 0 |
-| Vt mix | SLVT at most 35% | 0.95% at synthesis, 6.95% in the final netlist |
-| Static IR drop | 3% per rail | 0.58% VDD, 0.55% VSS (estimate) |
+| Vt mix | SLVT at most 35% | 0.91% at synthesis, 10.39% in the final netlist |
+| Static IR drop | 3% per rail | 0.56% VDD, 0.53% VSS (estimate) |
 | Bank access | at most 4 cycles | 4 cycles, farthest bank included (bench) |
 | Block latency | at most 10 cycles | 7 cycles (bench) |
 | Throughput | 5.8 G descriptors/s, 1.45 per lane | 4.000 descriptors/cycle, 5.80 G/s; 3.641/cycle with random banks |
-| Cells | about 76,000 (estimate) | 91,430 at synthesis with LANES = 4 |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers in the drawn windows (6 draws); LVS passes |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.3%; 27 of 30 and 20 of 20 |
-| Power at the workload | none | 127.6 mW at TT, 99.5 mW of it in the SRAMs (estimate) |
+| Cells | about 76,000 (estimate) | 64,102 at synthesis with LANES = 4, 93,445 after layout |
+| DRC and LVS | no class of error beyond a stock block's | DRC_ROW; LVS passes |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.3%; 28 of 30 and 20 of 20 |
+| Power at the workload | none | 123.1 mW at TT: 99.5 SRAMs, 11.5 sequential, 6.5 combinational, 5.7 clock (estimate) |
 
 ## Status
 
-**Signed off and released (1.0).** Closed: specification, reference model, RTL at full size (frozen at commit 492dcf1), the bench with its latency and throughput counts, coverage and mutants, the flow from floorplan to GDS with a working ECO stage (runs/eco_size_up.rst), the die at exactly 1.5 times its width within the locked area goal (runs/outline_ratio.rst), 48 balanced scan chains, timing in both modes at SS, TT and FF, the clock tree, crossings, structure, DRC, LVS, routing, grid, IR drop, power, equivalence, scan shift, the four-state reset check, the SLVT share at synthesis and in the final netlist, the floorplan and scan target check, the record of figures, and the hand-off views with their read-back. signoff/pending is empty. CI (`.ci/run` on a fresh clone of commit 3ca0355 with an empty HOME) passed in 30.6 minutes on a loaded machine.
+**Release 1.1, signed off.** Closed: specification, reference model, RTL at full size (release 1.1 frozen at commit 0d05767), the bench with its latency and throughput counts (locked, unchanged since 1.0), coverage and mutants, the proof of the 1.1 context buffer against 1.0's (`make context-equiv`), the slot and MERGE1 gate faults that the bench must catch (`make slot-gates`), the flow from floorplan to GDS with a working ECO stage, the outline derived again at exactly 1.5 and 65.75% (runs/outline_1_1.rst), 48 balanced scan chains, timing in both modes at SS, TT and FF, the clock tree, crossings, structure, DRC, LVS, routing, grid, IR drop, power, equivalence, scan shift, the four-state reset check, the SLVT share, the floorplan and scan target check, the record of figures, and the hand-off views with their read-back. Review findings R18 to R21 are in doc/design_review.rst. signoff/pending is empty. CI (`.ci/run` on a fresh clone of commit 30ec0ba with an empty HOME) passed in 30.8 minutes on a loaded machine.
 
 Known weaknesses:
-- Three mutants survive (doc/plan.rst, Verification): one changes nothing, and two hold a lane clock gate open, which only power shows.
-- The sign-off's DRC checks a sample of the die. Six draws on the release layout (the sign-off's own and seeds 1 to 5) passed and covered at least 313 of its 672 windows; the rest was not checked by the kit's deck (runs/drc_draws.rst).
-- The ECO round has closed one real fault (a router short on the narrower die) and a 20-cell size-up on a copy of the release database. It frees the held nets near a marker it cannot close for at most three further passes, which a fault in a fuller area may exceed, and it has no step for a pin that the router finds no access to (runs/eco_size_up.rst).
+- Two mutants survive (doc/plan.rst, Verification): one changes nothing, and one holds a lane clock gate open, which only power shows. Both are of the kinds that survived in 1.0, and the draw on the 1.1 RTL found no new survivor.
+- The hold buffers after layout went from 4,131 to 12,069, most of them on scan inputs between flops behind different slot gates, and the hold slack is thinner than in 1.0 (+3.7 ps at FF, +9.6 in 1.0). A trial that stitches the chains by clock branch within 10.8 um windows cut the tree stage's hold buffers from 8,886 to 3,549, but left 1.9 ps of setup at global route and was not carried to sign-off (runs/scan_stitch_by_branch.rst).
+- The sign-off's DRC checks a sample of the die in each run; the draws of runs/drc_draws.rst cover DRC_COVER, and the rest was not checked by the kit's deck.
+- The ECO round has closed real router faults (4 on the 1.1 layout, one on 1.0's) and a 20-cell size-up on a copy of the 1.0 database. It frees the held nets near a marker it cannot close for at most three further passes, and it has no step for a pin that the router finds no access to (runs/eco_size_up.rst).
 - SRAM timing, the timing models' SRAM paths, IR drop and power rest on the SRAMs' typical-only views, so they are estimates.
-- The latest SRAM clock arrives 45.4 ps after its bank's registers at SS, against the clock tree check's own bar of 50 ps (doc/plan.rst gives its derivation).
+- The proof of the context buffer compares slot fields only once they were written after the last reset, with scan held off and default parameters (tests/cases/context_equiv/).
 
 ## Use
 
-Required tools: the installed `signoff` command, which is the project's sign-off, and the tools listed in tools/README.rst. The test command, which .ci/run runs, is `make ci`: the functional sign-off checks, the flow at full size through the ECO stage, an early sign-off on the placed DEF, and the project's own checks, each with its failing case. `make signoff` rebuilds every stage to GDS, writes and reads back the hand-off views, runs the whole sign-off and then the own checks (`SIGNOFF_FLAGS=--release` applies the release bars). `make views` writes the views alone (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin order, macro placement script); the LEF and the pin order are also committed under views/. `make eco-size-up` runs the size-up ECO on a copy of the final database. Make `build/` a link to a scratch folder before the first run, and keep `THREADS` the same for every call in one build folder, since the stages' stamps hold it.
+Required tools: the installed `signoff` command, which is the project's sign-off, and the tools listed in tools/README.rst. The test command, which .ci/run runs, is `make ci`: the functional sign-off checks, the flow at full size through the ECO stage, an early sign-off on the placed DEF, and the project's own checks, each with its failing case. `make signoff` rebuilds every stage to GDS, writes and reads back the hand-off views, runs the whole sign-off and then the own checks (`SIGNOFF_FLAGS=--release` applies the release bars). `make views` writes the views alone (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin order, macro placement script); the LEF and the pin order are also committed under views/. `make eco-size-up` runs the size-up ECO on a copy of the final database. `make slot-gates` runs the bench on copies of the RTL with a slot or MERGE1 clock gate held open or shut, and `make context-equiv` proves the context buffer equal to release 1.0's on Yosys and SBY; both are part of `make ci` and `make signoff`. Make `build/` a link to a scratch folder before the first run, and keep `THREADS` the same for every call in one build folder, since the stages' stamps hold it.
