@@ -83,7 +83,7 @@ those figures are estimates.
      - not run
      - 0 router violations
      - die 64,497 um\ :sup:`2`
-   * - ``drc_draws.rst``, five further DRC draws on the d626dae layout
+   * - ``drc_draws.rst``, five further DRC draws on the d626dae layout (1.0)
      - DRC only
      - not run
      - not run
@@ -139,3 +139,11 @@ those figures are estimates.
      - 0
      - 0 markers
      - die 61,838 um\ :sup:`2`, cells 15,438 um\ :sup:`2`
+   * - ``drc_draws.rst``, twelve further DRC draws on the 1.1 layout
+     - DRC only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers
+     - 383 of 651 windows over 13 draws

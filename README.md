@@ -14,7 +14,7 @@ Release 1.0 is commit c1bba62 (runs/release_1_0.rst). It rebuilds from a clone o
 
 ## Targets and results
 
-Figures come from the plain clean rebuild of commit ead11d4, whose layout the release run repeated byte for byte (runs/release_1_1.rst), and its own checks. The DRC row adds the further draws of runs/drc_draws.rst. SRAM timing, IR drop and power rest on typical-only SRAM views and are estimates.
+Figures come from the plain clean rebuild of commit ead11d4, whose layout the release run repeated byte for byte (runs/release_1_1.rst), and its own checks. The DRC row adds the twelve further draws of runs/drc_draws.rst. SRAM timing, IR drop and power rest on typical-only SRAM views and are estimates.
 
 | Target (specification) | Limit | Measured |
 |---|---|---|
@@ -35,7 +35,7 @@ Figures come from the plain clean rebuild of commit ead11d4, whose layout the re
 | Block latency | at most 10 cycles | 7 cycles (bench) |
 | Throughput | 5.8 G descriptors/s, 1.45 per lane | 4.000 descriptors/cycle, 5.80 G/s; 3.641/cycle with random banks |
 | Cells | about 76,000 (estimate) | 64,102 at synthesis with LANES = 4, 93,445 after layout |
-| DRC and LVS | no class of error beyond a stock block's | DRC_ROW; LVS passes |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers in the drawn windows (13 draws, 383 of 651 windows); LVS passes |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 99.3%; 28 of 30 and 20 of 20 |
 | Power at the workload | none | 123.1 mW at TT: 99.5 SRAMs, 11.5 sequential, 6.5 combinational, 5.7 clock (estimate) |
 
@@ -46,7 +46,7 @@ Figures come from the plain clean rebuild of commit ead11d4, whose layout the re
 Known weaknesses:
 - Two mutants survive (doc/plan.rst, Verification): one changes nothing, and one holds a lane clock gate open, which only power shows. Both are of the kinds that survived in 1.0, and the draw on the 1.1 RTL found no new survivor.
 - The hold buffers after layout went from 4,131 to 12,069, most of them on scan inputs between flops behind different slot gates, and the hold slack is thinner than in 1.0 (+3.7 ps at FF, +9.6 in 1.0). A trial that stitches the chains by clock branch within 10.8 um windows cut the tree stage's hold buffers from 8,886 to 3,549, but left 1.9 ps of setup at global route and was not carried to sign-off (runs/scan_stitch_by_branch.rst).
-- The sign-off's DRC checks a sample of the die in each run; the draws of runs/drc_draws.rst cover DRC_COVER, and the rest was not checked by the kit's deck.
+- The sign-off's DRC checks a sample of the die in each run, drawn with more weight on windows with many wires. Thirteen draws on the release layout (the sign-off's own and seeds 1 to 12) all passed and covered 383 of its 651 windows (58.8%), short of the 90% aimed at, which would take about 90 draws. The 268 windows never drawn all lie at least partly over the SRAMs, and the kit's deck has not checked them (runs/drc_draws.rst).
 - The ECO round has closed real router faults (4 on the 1.1 layout, one on 1.0's) and a 20-cell size-up on a copy of the 1.0 database. It frees the held nets near a marker it cannot close for at most three further passes, and it has no step for a pin that the router finds no access to (runs/eco_size_up.rst).
 - SRAM timing, the timing models' SRAM paths, IR drop and power rest on the SRAMs' typical-only views, so they are estimates.
 - The proof of the context buffer compares slot fields only once they were written after the last reset, with scan held off and default parameters (tests/cases/context_equiv/).
