@@ -343,3 +343,18 @@ the APB crossing, which the crossing check reads as qualified loads, and we
 left them as they are in this release rather than change that structure
 for so little. The figures of this judgement are from an own STA session on
 the 1.0 sign-off's parasitics at SS and are estimates for the 1.1 layout.
+
+Not checked
+-----------
+
+The deck's DRC saw 131 of the 651 windows in the release run, and 383
+(58.8%) with the twelve further draws of runs/drc_draws.rst. The aim of 90%
+was not reached, because the draw favours windows with many wires, and the
+268 windows left all lie at least partly over the SRAMs. The SRAMs have no
+layout, so DRC and LVS take them as their LEF pins, and ASAP7 has no LVS
+deck, so LVS traced metal and vias to the cells' pins without extracting
+devices. No TT timing model is shipped. The equivalence of the context
+buffer with release 1.0 is proved with scan held off, at the default
+parameters, and for slot fields written after the last reset. The scan
+stitching by clock branch (runs/scan_stitch_by_branch.rst) was tried only
+to global route.
