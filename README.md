@@ -41,7 +41,7 @@ Figures come from the plain clean rebuild of commit ead11d4, whose layout the re
 
 ## Status
 
-**Release 1.1, signed off.** Closed: specification, reference model, RTL at full size (release 1.1 frozen at commit 0d05767), the bench with its latency and throughput counts (locked, unchanged since 1.0), coverage and mutants, the proof of the 1.1 context buffer against 1.0's (`make context-equiv`), the slot and MERGE1 gate faults that the bench must catch (`make slot-gates`), the flow from floorplan to GDS with a working ECO stage, the outline derived again at exactly 1.5 and 65.75% (runs/outline_1_1.rst), 48 balanced scan chains, timing in both modes at SS, TT and FF, the clock tree, crossings, structure, DRC, LVS, routing, grid, IR drop, power, equivalence, scan shift, the four-state reset check, the SLVT share, the floorplan and scan target check, the record of figures, and the hand-off views with their read-back. Review findings R18 to R21 are in doc/design_review.rst. signoff/pending is empty. CI (`.ci/run` on a fresh clone of commit 30ec0ba with an empty HOME) passed in 30.8 minutes on a loaded machine.
+**Release 1.1, signed off.** Closed: specification, reference model, RTL at full size (release 1.1 frozen at commit 0d05767), the bench with its latency and throughput counts (locked, unchanged since 1.0), coverage and mutants, the proof of the 1.1 context buffer against 1.0's (`make context-equiv`), the slot and MERGE1 gate faults that the bench must catch (`make slot-gates`), the flow from floorplan to GDS with a working ECO stage, the outline derived again at exactly 1.5 and 65.75% (runs/outline_1_1.rst), 48 balanced scan chains, timing in both modes at SS, TT and FF, the clock tree, crossings, structure, DRC, LVS, routing, grid, IR drop, power, equivalence, scan shift, the four-state reset check, the SLVT share, the floorplan and scan target check, the record of figures, and the hand-off views with their read-back. Review findings R18 to R21 are in doc/design_review.rst. signoff/pending is empty. CI (`.ci/run` on a fresh clone of commit 768a9a0 with an empty HOME) passed in 25.2 minutes.
 
 Known weaknesses:
 - Two mutants survive (doc/plan.rst, Verification): one changes nothing, and one holds a lane clock gate open, which only power shows. Both are of the kinds that survived in 1.0, and the draw on the 1.1 RTL found no new survivor.
