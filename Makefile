@@ -27,7 +27,7 @@ export SYNTH_NETLIST = $(NETLIST)
 
 .PHONY: synth floorplan place cts groute route eco gds picture layout ci signoff views tools-check \
   check-targets check-targets-fails check-routed check-clock-tree check-clock-tree-fails \
-  views-readback-fails eco-size-up slot-gates context-equiv FORCE
+  views-readback-fails eco-size-up hold-buffers slot-gates context-equiv FORCE
 .DELETE_ON_ERROR:
 .NOTINTERMEDIATE:
 
@@ -130,6 +130,15 @@ check-routed: $(LAYOUT_DIR)/final.odb
 	  CHECK_MODE=$$mode $(LAYOUT) flow/check_routed.tcl > $(LAYOUT_DIR)/check_routed_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|LISTED|check_routed)" $(LAYOUT_DIR)/check_routed_$$mode.log; \
 	done; exit $$status
+
+# Hold buffers after the tree and after layout, by the pin that they drive and by unit, with the
+# clock arrivals at both ends of every scan hop
+hold-buffers: $(LAYOUT_DIR)/final.odb
+	for stage in cts final; do \
+	  HOLD_STAGE=$$stage VIEW_CORNER=fast $(LAYOUT) flow/hold_buffers.tcl > $(LAYOUT_DIR)/hold_buffers_$$stage.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/hold_buffers_$$stage.log; exit 1; }; \
+	  head -12 $(LAYOUT_DIR)/hold_buffers_$$stage.txt; \
+	done
 
 # Insertion delay and skew of the final tree, one session for each mode and corner
 check-clock-tree: $(LAYOUT_DIR)/final.odb
