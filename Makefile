@@ -74,10 +74,10 @@ inputs_scan_swap = $(LAYOUT_DIR)/pdn.odb flow/scan_swap.tcl
 inputs_place = $(LAYOUT_DIR)/scan_swap.odb flow/place.tcl flow/libraries.tcl $(TIMED)
 inputs_scan_stitch = $(LAYOUT_DIR)/place.odb flow/scan_stitch.tcl
 inputs_detail = $(LAYOUT_DIR)/scan_stitch.odb flow/detail.tcl flow/libraries.tcl flow/utilization.tcl $(TIMED)
-inputs_cts = $(LAYOUT_DIR)/detail.odb flow/cts.tcl flow/utilization.tcl $(TWO_CORNERS)
-inputs_groute = $(LAYOUT_DIR)/cts.odb flow/groute.tcl $(TWO_CORNERS)
+inputs_cts = $(LAYOUT_DIR)/detail.odb flow/cts.tcl flow/hold_repair.tcl flow/utilization.tcl $(TWO_CORNERS)
+inputs_groute = $(LAYOUT_DIR)/cts.odb flow/groute.tcl flow/hold_repair.tcl $(TWO_CORNERS)
 inputs_route = $(LAYOUT_DIR)/groute.odb flow/route.tcl flow/utilization.tcl $(TWO_CORNERS)
-inputs_final = $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/utilization.tcl $(TWO_CORNERS)
+inputs_final = $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/hold_repair.tcl flow/utilization.tcl $(TWO_CORNERS)
 script_final = flow/eco.tcl
 
 # Static pattern rules: make chains one implicit rule at most once, so on a clean checkout
@@ -145,7 +145,7 @@ check-clock-tree: $(LAYOUT_DIR)/final.odb
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  CHECK_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/clock_tree.tcl \
 	    > $(LAYOUT_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL|clock_tree|clock |  insertion|  clock slew)" $(LAYOUT_DIR)/clock_tree_$${mode}_$$corner.log; \
+	  grep -E "^(PASS|FAIL|clock_tree|clock |  insertion|  clock slew|  lane)" $(LAYOUT_DIR)/clock_tree_$${mode}_$$corner.log; \
 	done; done; exit $$status
 
 check-clock-tree-fails: $(LAYOUT_DIR)/final.odb

@@ -70,6 +70,16 @@ if {$extracted} {
   estimate_parasitics -placement
 }
 
+# The port budgets are read again on these wires, as sign-off reads them after the SPEF.
+read_sdc $sdc
+if {$extracted} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+
 # Unconstrained endpoints
 set listing $layout_dir/check_routed_$mode.setup.txt
 check_setup -verbose -unconstrained_endpoints > $listing

@@ -180,6 +180,25 @@ foreach clock [all_clocks] {
   report "branch_skew/$name" [expr {$worst_skew <= $group_skew_limit}] \
     [format "worst skew inside one branch %.1f ps (%s), limit %.1f ps" $worst_skew $worst_branch $group_skew_limit]
 
+  # Sibling gates of one lane: the slot gates, the MERGE1 gate and the lane gate's own sinks,
+  # each by the mean arrival at its sinks
+  set lane_means [dict create]
+  dict for {branch arrivals} $branches {
+    if {[regexp {^g_lane\\?\[(\d+)\\?\]\.} $branch -> lane]} {
+      set sum 0.0
+      foreach arrival $arrivals {
+        set sum [expr {$sum + $arrival}]
+      }
+      dict lappend lane_means $lane [list [expr {$sum / [llength $arrivals]}] $branch]
+    }
+  }
+  dict for {lane means} $lane_means {
+    set sorted [lsort -real -index 0 $means]
+    puts [format "  lane %s: %d sibling gates, mean arrivals %.1f to %.1f ps, spread %.1f ps (%s to %s)" $lane [llength $sorted] \
+      [lindex $sorted 0 0] [lindex $sorted end 0] [expr {[lindex $sorted end 0] - [lindex $sorted 0 0]}] \
+      [lindex $sorted 0 1] [lindex $sorted end 1]]
+  }
+
   # SRAM clocks against the mean of their bank's registers: a late SRAM clock adds to the hold
   # that every macro input needs.
   if {[dict size $srams] > 0} {

@@ -3,6 +3,7 @@
 source flow/corners.tcl
 read_db $::env(LAYOUT_DIR)/detail.odb
 source flow/timing.tcl
+source flow/hold_repair.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -145,9 +146,14 @@ global_connect
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again with the clocks propagated.
+# They count from the register nearest the mean clock arrival when they are read, so they are
+# read once the wires are estimated, as sign-off reads them after the SPEF. Read before, they
+# once took an SRAM clock pin that the wires then made 45 ps late. The wires are estimated again
+# for the port loads that the constraints set.
 set ::clock_tree_built 1
-source flow/constraints.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+source flow/constraints.tcl
 estimate_parasitics -placement
 
 set report $::env(LAYOUT_DIR)/cts_timing.txt
@@ -169,11 +175,13 @@ repair_timing -setup
 set cells_before [llength [$block getInsts]]
 # The SRAM inputs need about 63 ps of hold at FF. The margin covers the step from estimated
 # to extracted wires.
-repair_timing -hold -hold_margin 10 {*}$::tool_options(hold_repair)
+repair_hold -hold_margin 10
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 detailed_placement
 check_placement
 
+estimate_parasitics -placement
+source flow/constraints.tcl
 estimate_parasitics -placement
 note "tree" {report_clock_skew -setup}
 note "tree, hold" {report_clock_skew -hold}

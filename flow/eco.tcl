@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $::env(LAYOUT_DIR)/route.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/hold_repair.tcl
 source flow/eco_route.tcl
 
 set block [ord::get_db_block]
@@ -44,6 +45,16 @@ if {[file exists $spef]} {
   estimate_parasitics -global_routing
   set basis "global routes"
 }
+
+# Port budgets from the register nearest the mean arrival on these wires
+source flow/constraints.tcl
+if {$basis eq "extracted"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -global_routing
+}
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set markers [router_markers $::env(LAYOUT_DIR)/route_drc.rpt]
@@ -63,7 +74,7 @@ if {$setup < 0 || $hold < 0 || [llength $markers]} {
   if {$setup < 0 || $hold < 0} {
     repair_design
     repair_timing -setup
-    repair_timing -hold {*}$::tool_options(hold_repair)
+    repair_hold
   }
 
   set reach [expr {round(1.0 * $dbu)}]
@@ -112,6 +123,14 @@ if {[catch {extract_parasitics -ext_model_file $rules} message]} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(LAYOUT_DIR)/final.spef
   }
+}
+source flow/constraints.tcl
+if {$basis eq "extracted"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(LAYOUT_DIR)/final.spef
+  }
+} else {
+  estimate_parasitics -global_routing
 }
 set file [open $report a]
 puts $file [format "final: setup %.1f ps, hold %.1f ps (%s), %d router violations, %d in a fresh check" \

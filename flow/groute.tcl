@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_db $::env(LAYOUT_DIR)/cts.odb
 set ::clock_tree_built 1
 source flow/timing.tcl
+source flow/hold_repair.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -145,17 +146,51 @@ close $file
 puts [exec cat $report]
 
 # Timing on the global routes, and repair where it is short
+# The constraints are read again on these wires, so that the port budgets count from the
+# register that is nearest the mean arrival on them.
+estimate_parasitics -global_routing
+source flow/constraints.tcl
 estimate_parasitics -global_routing
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "groute: worst setup %.1f ps, worst hold %.1f ps before repair" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+# Setup is aimed 20 ps past zero here. Detailed routing moved the worst slack by -11 to +10 ps
+# from this stage's in the trials of release 1.2, and the specification asks for 15 ps at SS.
+set setup_aim 20
+if {$setup < $setup_aim || $hold < 0} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup
-  repair_timing -hold -hold_margin 5 {*}$::tool_options(hold_repair)
+  repair_timing -setup -setup_margin $setup_aim
+  repair_hold -hold_margin 5
+
+  # Hold buffers on late paths
+  # Setup repair mends the hold misses that its own sizing makes as it goes, and the buffers
+  # that it puts on a shared net can outlive them. One such on the hdr_ready tree cost 38.8 ps
+  # on the worst setup path and left 45 ps of hold. A hold buffer on a path within 30 ps of
+  # setup goes again where its hold path keeps 10 ps without it.
+  set spare {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set output [get_pins [$inst getName]/Y]
+    if {[get_property $output slack_max] > 30} {
+      continue
+    }
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property [get_pins [$inst getName]/A] arrival_min_rise]}]
+    if {[get_property $output slack_min] - $delay > 10} {
+      lappend spare [$inst getName]
+    }
+  }
+  puts "groute: [llength $spare] hold buffers taken out of paths near setup"
+  if {[llength $spare]} {
+    remove_buffers {*}$spare
+    repair_hold -hold_margin 5
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(LAYOUT_DIR)/groute_overflow.rpt
+  estimate_parasitics -global_routing
+  source flow/constraints.tcl
   estimate_parasitics -global_routing
 }
 check_placement

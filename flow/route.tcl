@@ -55,6 +55,16 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
     read_spef -corner $corner $::env(LAYOUT_DIR)/route.spef
   }
 }
+
+# Port budgets from the register nearest the mean arrival on these wires
+source flow/constraints.tcl
+if {[file exists $::env(LAYOUT_DIR)/route.spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(LAYOUT_DIR)/route.spef
+  }
+} else {
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report

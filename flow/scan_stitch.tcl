@@ -65,8 +65,10 @@ foreach inst [$block getInsts] {
   lappend flops [list $inst $x $y]
 }
 
-# A synchronizer's first stage takes its data from an input port or from a flop of the other
-# domain, through buffers at most. No chain may end on one.
+# A synchronizer's first stage takes its data from an asynchronous input (the two resets) or
+# from a flop of the other domain, through buffers at most. No chain may end on one. The
+# registers behind the clocked ports are no synchronizers, and since the chains run by clock
+# branch, a whole part of a chain can consist of lane input registers.
 proc first_stage {flop} {
   global domain_of
   set net [[$flop findITerm D] getNet]
@@ -76,7 +78,7 @@ proc first_stage {flop} {
       return 0
     }
     if {[$driver getTypeName] eq "dbBTerm"} {
-      return 1
+      return [expr {[$driver getName] in {rst_n presetn}}]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
@@ -110,31 +112,88 @@ proc settle_end {part} {
   error "a chain part of [llength $part] flops holds only first stages"
 }
 
-# Chains by strip: flops sorted west to east and cut into 48 balanced groups, chain 0 in the
-# west as its pins are. Each chain runs south along the west half of its strip and back north
-# along the east half, so it starts and ends near its pins on the north edge. The APB flops of a
-# chain come first, so it changes clock domain once at most.
-set flops [lsort -integer -index 1 $flops]
-set total [llength $flops]
+# Clock branch of a flop: the clock gate that drives its clock pin, or the free clock
+proc branch_of {inst} {
+  global branch_of_flop
+  if {![info exists branch_of_flop($inst)]} {
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    set branch_of_flop($inst) [expr {[$driver getTypeName] eq "dbBTerm" ? "free" : [[$driver getInst] getName]}]
+  }
+  return $branch_of_flop($inst)
+}
+
+# Chains by clock branch
+# Two flops behind different clock gates share their clock only down to the split above the
+# gates, so a scan hop between them carries the derates of both gated trees with no logic to
+# cover them, and most such hops took a hold buffer. The flops of each branch are therefore
+# visited together, column by column over the branch's own area, and the branches follow
+# each other from north to south, each tour starting at the end nearer the last one. The walk
+# is cut into 48 balanced chains, which take the scan pins west to east in order of where they
+# start and end. The APB flops of a chain come last, so it changes clock domain once at most.
+# No chain starts on one, because in shift the APB tree runs about 45 ps behind the core
+# registers that the scan_in budgets count from, and the port path has no logic to cover that.
+
+# Tour of one branch
+# A branch of the context buffer spans its lane's band, which is far wider than tall, so its tour
+# runs in columns: it then crosses the band's horizontal tracks once, where rows would cross them
+# once for each row. Columns of this width make the tour shortest for flops spread evenly.
+proc serpentine {entries} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - $left, 1)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys], 1)}]
+  set column_width [expr {max(sqrt(3.0 * $width * $height / [llength $entries]), 270.0)}]
+  set keyed {}
+  foreach entry $entries {
+    set column [expr {int(([lindex $entry 1] - $left) / $column_width)}]
+    set y [lindex $entry 2]
+    lappend keyed [list $column [expr {$column % 2 ? $y : -$y}] $entry]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+}
+
+set members [dict create]
+foreach entry $flops {
+  dict lappend members [branch_of [lindex $entry 0]] $entry
+}
+set tours {}
+dict for {branch entries} $members {
+  set centre_y 0.0
+  foreach entry $entries {
+    set centre_y [expr {$centre_y + [lindex $entry 2]}]
+  }
+  lappend tours [list $branch [expr {$centre_y / [llength $entries]}] [serpentine $entries]]
+}
+set walk {}
+foreach tour [lsort -real -decreasing -index 1 [lsort -index 0 $tours]] {
+  set entries [lindex $tour 2]
+  if {[llength $walk] && [distance [lindex $walk end] [lindex $entries end]] < [distance [lindex $walk end] [lindex $entries 0]]} {
+    set entries [lreverse $entries]
+  }
+  lappend walk {*}$entries
+}
+
+set total [llength $walk]
 set shortest [expr {$total / $chains}]
 set longer [expr {$total % $chains}]
 set start 0
-set lockups 0
-set moved_ends 0
-set report [open $::env(LAYOUT_DIR)/scan_chains.txt w]
-puts $report "chain flops lockups first last"
-
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set length [expr {$shortest + ($chain < $longer ? 1 : 0)}]
-  set strip [lrange $flops $start [expr {$start + $length - 1}]]
+set pieces {}
+for {set piece 0} {$piece < $chains} {incr piece} {
+  set length [expr {$shortest + ($piece < $longer ? 1 : 0)}]
+  set entries [lrange $walk $start [expr {$start + $length - 1}]]
   incr start $length
-
-  set half [expr {$length / 2}]
-  set west [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set east [lsort -integer -index 2 [lrange $strip $half end]]
+  set anchor [expr {([lindex $entries 0 1] + [lindex $entries end 1]) / 2}]
+  lappend pieces [list $anchor $entries]
+}
+set chain 0
+foreach piece [lsort -integer -index 0 $pieces] {
   set apb_parts($chain) {}
   set core_parts($chain) {}
-  foreach entry [concat $west $east] {
+  foreach entry [lindex $piece 1] {
     set inst [lindex $entry 0]
     if {[dict get $domain_of $inst] eq "apb"} {
       lappend apb_parts($chain) $inst
@@ -142,7 +201,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       lappend core_parts($chain) $inst
     }
   }
+  incr chain
 }
+set lockups 0
+set moved_ends 0
+set crossings 0
+set hop_length 0
+set report [open $::env(LAYOUT_DIR)/scan_chains.txt w]
+puts $report "chain flops lockups first last"
 
 # An APB part of first stages alone has no flop to end on. Its flops go to the start of the
 # nearest chain whose APB part has another flop, and as many core flops come back from the
@@ -187,13 +253,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set core_part $core_parts($chain)
   set length [expr {[llength $apb_part] + [llength $core_part]}]
 
-  # Move a first stage off the end of the APB part, where a lockup latch follows, and off the
+  # Move a first stage off the end of the core part, where a lockup latch follows, and off the
   # end of the chain.
-  lassign [settle_end $apb_part] apb_part moved
-  incr moved_ends $moved
   lassign [settle_end $core_part] core_part moved
   incr moved_ends $moved
-  set order [concat $apb_part $core_part]
+  lassign [settle_end $apb_part] apb_part moved
+  incr moved_ends $moved
+  set order [concat $core_part $apb_part]
 
   # Stitch from scan_in to scan_out, with a lockup latch on the launching clock where the
   # domain changes.
@@ -201,6 +267,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set previous NULL
   set chain_lockups 0
   foreach flop $order {
+    if {$previous ne "NULL"} {
+      incr crossings [expr {[branch_of $previous] ne [branch_of $flop]}]
+      set from [$previous getBBox]
+      set to [$flop getBBox]
+      incr hop_length [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]
+    }
     if {$previous ne "NULL" && [dict get $domain_of $previous] ne [dict get $domain_of $flop]} {
       set name "scan_lockup_$chain\_$chain_lockups"
       set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_R] $name]
@@ -257,6 +329,8 @@ odb::dbNet_destroy $tie_net
 global_connect
 puts [format "scan_stitch: %d flops in %d chains of %d to %d, %d lockup latches, %d part ends moved off a first stage, %d first stages exchanged between chains" \
   $total $chains $shortest [expr {$shortest + ($longer > 0)}] $lockups $moved_ends $exchanged]
+puts [format "scan_stitch: %d hops between clock branches, %.0f um from flop to flop" $crossings \
+  [expr {double($hop_length) / [$block getDbUnitsPerMicron]}]]
 
 write_db $::env(LAYOUT_DIR)/scan_stitch.odb
 write_def $::env(LAYOUT_DIR)/scan_stitch.def
