@@ -164,10 +164,9 @@ if {$setup < $setup_aim || $hold < 0} {
   repair_hold -hold_margin 5
 
   # Hold buffers on late paths
-  # Setup repair mends the hold misses that its own sizing makes as it goes, and the buffers
-  # that it puts on a shared net can outlive them. One such on the hdr_ready tree cost 38.8 ps
-  # on the worst setup path and left 45 ps of hold. A hold buffer on a path within 30 ps of
-  # setup goes again where its hold path keeps 10 ps without it.
+  # The repairs can leave a hold buffer on a shared net that no hold path needs any more. One on
+  # the hdr_ready tree cost 38.8 ps on the worst setup path and left 45 ps of hold. A hold buffer
+  # on a path within 30 ps of setup goes again where its hold path keeps 10 ps without it.
   set spare {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^hold[0-9]+$} [$inst getName]]} {
