@@ -791,7 +791,7 @@ The APB unit sits at the top of the band near the middle of the north edge.
       |  banks 8-15                                  84 um |
       +---------------------------------------------------+
 
-The picture below shows the routing of the release 1.1 layout as track usage,
+The picture below shows the routing of the release 1.2 layout as track usage,
 drawn by ``make picture``. The die is drawn twice, with the horizontal
 layers M2, M4 and M6 on the left and the vertical layers M3, M5 and M7 on
 the right. Each 2 um tile is coloured by the length of signal wire on those
@@ -889,10 +889,25 @@ The SDC sets no slew limit on clock paths, so the check reads no clock
 slew. The sign-off limits the slew at the register clock pins itself.
 
 Full scan uses 48 chains balanced to within one flop, about 480 flops each,
-stitched by location after the first global placement. Neighbours in a
-chain often sit behind different slot gates, whose clocks differ by up to
-about 30 ps at FF, so most hold buffers of the layout are on scan inputs. A lockup latch sits
-wherever a chain passes from one clock tree to the other. A synchronizer's
+stitched after the first global placement. A scan hop has no logic, so its
+hold slack is the launching flop's clock to output less what the two clock
+paths do not share. Two flops behind different clock gates share their clock
+only above the gates, and the 5% derates on both gated trees took about 14 ps
+of such a hop's slack, so in release 1.1, whose chains walked strips by place,
+most of the 12,069 hold buffers sat on scan inputs. The chains therefore
+visit the flops of one clock branch (one clock gate, the clock mux or the
+free tree) together, row band by row band over the branch's own area, and
+the branches follow each other from north to south. The tour runs in
+columns, because a context-buffer branch spans its lane's stripe, and a tour
+in rows crossed the stripe's horizontal tracks once a row. The walk is cut
+into 48 chains, which take the scan pins west to east in order of where they
+lie. Only 120 hops cross between branches, against 13,746 in 1.1. The scan
+wire from flop to flop grew from about 29 mm to 98.5 mm, and the routed
+wire of the whole block by 1.2%, since 9,600 fewer hold buffers need no
+wires. A lockup latch sits
+wherever a chain passes from one clock tree to the other. The APB flops of a
+chain come after its core flops, because in shift the APB tree runs about
+45 ps behind the core registers that the ``scan_in`` budgets count from. A synchronizer's
 first stage is never the last flop before a lockup latch or a chain's
 ``scan_out``, so that in function its output still reaches only its second
 stage and the scan input of the next flop, which is read only in shift. An
@@ -996,7 +1011,10 @@ Taps (0.03 um\ :sup:`2` each, one within 30 um of each cell) add about
 0.2 points. Release 1.1 measured 11,230 um\ :sup:`2` of cells at the
 floorplan and a core of 199.584 x 300.240 um. Its clock tree stage added
 8,886 hold buffers, most of them on scan inputs between flops behind
-different slot gates (see Clock and scan structure).
+different slot gates (see Clock and scan structure). With the chains
+stitched by clock branch and the delay cells offered to hold repair,
+release 1.2's tree stage adds 1,329, most of them on the lane input
+registers' data and on the SRAM inputs.
 
 Track budget
 ------------
@@ -1116,7 +1134,10 @@ The macro inputs need 50 ps of hold in their view, 55 ps with the 10%
 derate, and 63 ps with the 8 ps hold uncertainty. At FF a BADDR register
 reaches a macro pin in about 20 ps. Each of the up to 2,880 macro inputs
 (138 per SEG macro, 42 per ADJ macro) therefore needs about 43 ps of added
-delay. That is where the 4,000 to 8,000 hold buffers go, in the bank strips.
+delay. The layouts need far less than that estimate, because most inputs
+meet their hold on the path that they already have. In release 1.2, 337
+macro input pins have hold cells in front of them, 605 in all, half of them
+delay cells (HB1xp67 to HB4xp67).
 
 Latency and throughput
 ----------------------

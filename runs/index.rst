@@ -147,3 +147,51 @@ those figures are estimates.
      - not run
      - 0 markers
      - 383 of 651 windows over 13 draws
+   * - ``hold_diagnosis_1_1.rst``, hold buffers of the 1.1 rebuild by pin and branch
+     - report only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12,069 hold buffers after layout, 9,198 on scan inputs
+   * - ``release_1_2.rst``, trial 1, chains by branch in rows on the 1.1 placement
+     - ECO stage (flow's extraction)
+     - +13.2
+     - 0
+     - +10.2
+     - 0
+     - 0 router violations
+     - 2,584 hold buffers after layout
+   * - ``release_1_2.rst``, trial 2, setup aimed at 10 ps, hold buffers near setup out
+     - ECO stage, sign-off slack only
+     - +22.0 (flow's extraction)
+     - 0
+     - -1.6 (sign-off, shift at FF)
+     - 0
+     - 0 router violations
+     - 2,829 hold buffers after layout
+   * - ``release_1_2.rst``, trial 3, APB flops last in their chain
+     - ECO stage (flow's extraction)
+     - +3.4 (-0.6 before the ECO round)
+     - 0
+     - +8.6
+     - 0
+     - 0 router violations
+     - signal wire 1,391,963 um
+   * - ``release_1_2.rst``, trial 4, branch tours in columns
+     - ECO stage (flow's extraction)
+     - +17.6
+     - 0
+     - +9.6
+     - 0
+     - 0 router violations
+     - signal wire 1,310,841 um
+   * - ``release_1_2.rst``, trial 5, setup aimed at 20 ps (commit 7218d90)
+     - ECO stage, sign-off slack only
+     - +35.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 router violations
+     - 2,440 hold buffers after layout
