@@ -200,7 +200,7 @@ signoff:
 	  { echo "signoff/power_sources.toml differs from the feed points of the built grid"; exit 1; }
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) check-targets check-routed check-clock-tree xcheck-netlist slvt scan-shift views-readback-fails slot-gates context-equiv
+	$(MAKE) check-targets check-routed check-clock-tree hold-buffers xcheck-netlist slvt scan-shift views-readback-fails slot-gates context-equiv
 
 # Hand-off views
 # The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and
