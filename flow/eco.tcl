@@ -72,8 +72,7 @@ set drc_report $::env(LAYOUT_DIR)/final_drc.rpt
 if {$setup < 0 || $hold < 0 || [llength $markers]} {
   eco_begin
   if {$setup < 0 || $hold < 0} {
-    repair_design
-    repair_timing -setup
+    repair_setup
     repair_hold
   }
 

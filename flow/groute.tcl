@@ -154,13 +154,13 @@ estimate_parasitics -global_routing
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "groute: worst setup %.1f ps, worst hold %.1f ps before repair" $setup $hold]
-# Setup is aimed 20 ps past zero here. Detailed routing moved the worst slack by -11 to +10 ps
-# from this stage's in the trials of release 1.2, and the specification asks for 15 ps at SS.
+# Setup is aimed 20 ps past zero here. Detailed routing and the ECO round moved the worst slack
+# by -14 to +10 ps from this stage's in the trials of release 1.2. Aimed at 30 ps, the repair
+# stopped earlier, for the area that it would have cost, and sign-off read 7 ps less.
 set setup_aim 20
 if {$setup < $setup_aim || $hold < 0} {
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_aim
+  repair_setup -setup_margin $setup_aim
   repair_hold -hold_margin 5
 
   # Hold buffers on late paths

@@ -129,9 +129,11 @@ proc branch_of {inst} {
 # visited together, column by column over the branch's own area, and the branches follow
 # each other from north to south, each tour starting at the end nearer the last one. The walk
 # is cut into 48 balanced chains, which take the scan pins west to east in order of where they
-# start and end. The APB flops of a chain come last, so it changes clock domain once at most.
-# No chain starts on one, because in shift the APB tree runs about 45 ps behind the core
-# registers that the scan_in budgets count from, and the port path has no logic to cover that.
+# start and end. The APB flops of a chain sit between the two halves of its core flops, with a
+# lockup latch each way. No chain starts on an APB flop, because in shift the APB tree runs
+# about 45 ps behind the core registers that the scan_in budgets count from, and the port path
+# has no logic to cover that. None ends on one either, since its scan_out would then cross from
+# the APB clock to the core clock's budget in func.
 
 # Tour of one branch
 # A branch of the context buffer spans its lane's band, which is far wider than tall, so its tour
@@ -253,13 +255,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set core_part $core_parts($chain)
   set length [expr {[llength $apb_part] + [llength $core_part]}]
 
-  # Move a first stage off the end of the core part, where a lockup latch follows, and off the
-  # end of the chain.
-  lassign [settle_end $core_part] core_part moved
-  incr moved_ends $moved
-  lassign [settle_end $apb_part] apb_part moved
-  incr moved_ends $moved
-  set order [concat $core_part $apb_part]
+  # Move a first stage off the end of each part, where a lockup latch or scan_out follows.
+  set half [expr {[llength $apb_part] ? [llength $core_part] / 2 : [llength $core_part]}]
+  if {$half == 0} {
+    error "chain $chain has too few core flops to hold its APB flops between them"
+  }
+  set order {}
+  foreach part [list [lrange $core_part 0 [expr {$half - 1}]] $apb_part [lrange $core_part $half end]] {
+    lassign [settle_end $part] part moved
+    incr moved_ends $moved
+    lappend order {*}$part
+  }
 
   # Stitch from scan_in to scan_out, with a lockup latch on the launching clock where the
   # domain changes.

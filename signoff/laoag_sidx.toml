@@ -35,7 +35,7 @@ reason = "scan flops and chains are added in layout; the RTL ties scan_out low"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches (DLLx1) that the scan stitching puts where a chain passes from the APB clock tree to the core tree; transparent while their clock is low, so the next chain flop captures the launching flop's value a half cycle later"
+reason = "lockup latches (DLLx1) that the scan stitching puts where a chain passes between the APB and core clock trees, either way; clocked by the launching flop's clock and transparent while it is low, so the next chain flop captures the launching flop's value a half cycle later"
 
 [[allow]]
 what = "unread_input"
