@@ -906,8 +906,11 @@ wire from flop to flop grew from about 29 mm to 98.5 mm, and the routed
 wire of the whole block by 1.2%, since 9,600 fewer hold buffers need no
 wires. A lockup latch sits
 wherever a chain passes from one clock tree to the other. The APB flops of a
-chain come after its core flops, because in shift the APB tree runs about
-45 ps behind the core registers that the ``scan_in`` budgets count from. A synchronizer's
+chain sit between the two halves of its core flops, with a lockup latch each
+way. A chain that started on an APB flop would miss hold at its ``scan_in``
+in shift, where the APB tree runs about 45 ps behind the core registers that
+the port budgets count from, and one that ended on an APB flop would make
+its ``scan_out`` a crossing from ``apb_clk`` in func. A synchronizer's
 first stage is never the last flop before a lockup latch or a chain's
 ``scan_out``, so that in function its output still reaches only its second
 stage and the scan input of the next flop, which is read only in shift. An

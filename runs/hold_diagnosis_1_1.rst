@@ -46,7 +46,7 @@ Of the 9,198 scan-input buffers after layout, 7,004 sit in the context
 buffers, 1,019 in the push and output buffers, 519 in the request ports and
 303 in the lane input registers. The tree stage added 8,886 of its buffers in
 one hold repair at a margin of 10 ps, and global routing added 3,149 more at
-5 ps, after its setup repair had changed 5,650 cells to a faster threshold.
+5 ps, after its setup repair had changed the threshold of 5,650 cells.
 
 Scan hops
 ---------
@@ -56,7 +56,8 @@ QN (37 to 43 ps at FF) less the hold time (2 to 7 ps), the 8 ps of uncertainty
 and whatever the clock paths do not share. The 5% derates count on the part of
 the two clock paths below their last common cell, and clock reconvergence
 pessimism gives back only the shared part. The stitching of 1.1 walks each
-strip by place, and since the placer interleaves the slots of a context buffer bit by bit,
+strip by place, and the placer spreads the flops of each context-buffer slot
+gate over its whole lane stripe (about 160 x 35 um for 161 flops), so
 13,746 of the 23,180 hops from one flop to the next passed between two clock
 branches. The table gives the final layout's hops by the relation of their
 two branches and the difference of their late clock arrivals.

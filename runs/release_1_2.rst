@@ -16,9 +16,10 @@ gate, the clock mux or the free tree. Each branch's flops are toured column
 by column over the branch's own area, the branches follow each other from
 north to south, each tour starting at the end nearer the last one, and the
 walk is cut into 48 chains of 484 or 485 flops that take the scan pins west
-to east in order of where they lie. 120 hops cross between branches,
-against 13,746 in 1.1. The APB flops end their chain, after its core flops,
-so no ``scan_in`` port feeds an APB flop directly.
+to east in order of where they lie. 122 hops cross between branches,
+against 13,746 in 1.1. The APB flops of a chain sit between the two halves
+of its core flops, with a lockup latch each way, so no chain starts or ends
+on an APB flop.
 
 Every stage from the clock tree on reads its constraints again once the
 wires are estimated or extracted, as sign-off does after reading the SPEF, so
@@ -28,9 +29,10 @@ that the port budgets count from the same reference register.
 Hold repair may use the RVT delay cells HB1xp67 to HB4xp67, which the flow's
 ``*xp*`` bar had kept out. They are offered to hold repair alone.
 
-Global routing aims setup at 20 ps. After its hold repair it takes out hold
-buffers that setup repair left on paths within 30 ps of setup, where the
-hold path keeps 10 ps without them, and repairs hold again.
+Setup repair behind the tree holds the hold cells as they are. Global
+routing aims setup at 20 ps. After its hold repair it takes out hold buffers
+on paths within 30 ps of setup where the hold path keeps 10 ps without
+them, and repairs hold again.
 
 Trials
 ------
@@ -38,7 +40,8 @@ Trials
 Each trial started from the 1.1 placement (the stitching runs after the
 first global placement), ran to the final ECO stage and was read on the
 flow's own extraction. The sign-off's slack check (``--only slack``) ran on
-trials 2 and 5.
+trials 2, 5, 7 and 8, and its crossings check on trials 6 to 8 (they share
+one stitching).
 
 .. list-table::
    :header-rows: 1
@@ -69,11 +72,26 @@ trials 2 and 5.
      - +17.6, +9.6
      - not read
      - 1,310,841
-   * - 5. As 4, setup aimed at 20 ps (release 1.2)
+   * - 5. As 4, setup aimed at 20 ps
      - +21.8, +9.4
      - +29.1, +10.1
      - 2,440
      - 1,309,319
+   * - 6. As 5, APB flops between the halves of the core flops
+     - -31.0, +9.8
+     - -1.2, +10.1 (stopped)
+     - not read
+     - 1,366,431
+   * - 7. As 6, setup repair holding the hold cells (release 1.2)
+     - +20.5, +10.0
+     - +18.0, +8.9, 3 router violations; +14.4, +9.2 after the ECO round
+     - see below
+     - 1,365,641
+   * - 8. As 7, setup aimed at 30 ps
+     - +10.6, +10.0
+     - +13.8, +7.2, 1 router violation; +20.2, +7.9 after the ECO round
+     - not read
+     - 1,366,192
 
 Trial 1 cut the tree stage's hold buffers from 8,920 to 1,334, of which 133
 on scan inputs. Its worst path after routing ran from ``hdr_ready[1]`` into
@@ -107,8 +125,57 @@ Trials 2, 3 and 4 moved the worst slack from global route to detailed route
 by +10.5, -10.7 and -3.0 ps, so trial 5 aims 20 ps at global route. That
 cost 87 um\ :sup:`2` of cell area at global route against trial 4.
 
-The sign-off's slack check on trial 5 passed 36 of 36 items with these
-worst slacks:
+The sign-off's slack check on trial 5 passed 36 of 36 items, and the whole
+sign-off of a clean rebuild of it then failed on crossings::
+
+   fail unlisted/func: 2 crossings with no [[crossing]] entry: u_apb.hs_addr[5] (apb_clk) to scan_out[2] (core_clk), u_apb.table_data[24] (apb_clk) to scan_out[32] (core_clk).
+
+With the APB flops last, two chains ended on an APB flop, whose ``scan_out``
+is a live path from ``apb_clk`` to a port on the core clock's budget in func.
+Trial 6 puts the APB flops between the two halves of the chain's core flops,
+so the chains start and end on core flops, and crossings passes on it. Its
+global route then ended at -31.0 ps, because the setup repair was taken back
+whole::
+
+   [INFO RSZ-9930] The repair is taken back (WNS 23.644, TNS 0.0, area +0.8%): it cost hold slack.
+
+The repair sizes every cell, and it had turned port buffers that the tree
+stage's hold repair had sized to delay cells back into fast buffers. On
+``lkp_desc[662]`` the port buffer went from HB2xp67 to BUFx2 (SLVT), and
+hold at ``g_lane[3].u_in.in_desc[86]`` fell to -45 ps during the repair.
+Trial 7 holds every hold buffer and every cell sized to a delay cell while
+setup is repaired (1,265 cells), and the repair then stood. Trial 8 aimed at
+30 ps, and its repair stopped earlier, since further steps cost more area
+than the tool's price of slack allowed; the sign-off read 7 ps less than on
+trial 7. Detailed routing and the ECO round moved the worst slack by -14 to
++10 ps from global route over the trials, so the aim stays at 20 ps.
+
+.. list-table:: Sign-off slack check (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Trial
+     - Setup func SS
+     - Hold func FF
+     - Hold shift FF
+   * - 2
+     - passed
+     - passed
+     - -1.6
+   * - 5
+     - +35.7
+     - +9.9
+     - +9.9
+   * - 7 (release 1.2)
+     - +27.7
+     - +7.4
+     - +7.4
+   * - 8
+     - +20.8
+     - +5.6
+     - +5.6
+
+On trial 5 the worst slacks by mode and corner were:
 
 .. list-table::
    :header-rows: 1
