@@ -195,3 +195,35 @@ those figures are estimates.
      - 0
      - 0 router violations
      - 2,440 hold buffers after layout
+   * - ``release_1_2.rst``, clean rebuild of trial 5 (commit 8f8b06a), stopped
+     - whole sign-off, partly
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - crossings failed on two scan outputs
+   * - ``release_1_2.rst``, trial 6, APB flops between the core halves
+     - detailed route
+     - -1.2 (flow's extraction)
+     - -1.2
+     - +10.1
+     - 0
+     - not run
+     - setup repair taken back at global route
+   * - ``release_1_2.rst``, trial 7, setup repair holding the hold cells (commit aed158d)
+     - ECO stage, sign-off slack and crossings only
+     - +27.7 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 router violations after the ECO round
+     - 1,265 hold cells held during setup repair
+   * - ``release_1_2.rst``, trial 8, setup aimed at 30 ps
+     - ECO stage, sign-off slack and crossings only
+     - +20.8 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0 router violations after the ECO round
+     - not kept
