@@ -96,9 +96,3 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to 
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-
-# scan data into the APB registers
-# Chains that start in the APB domain take scan_in straight into APB registers. In this mode the scan
-# input carries no data and scan_en holds every flop on its functional input, so that path is bounded
-# by one APB period instead of the core period of the crossing bound above.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_clk]

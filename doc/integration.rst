@@ -222,10 +222,10 @@ file, an SDC line naming ``lkp_desc[768]``, a SPEF without its first net,
 and a fast model cut off halfway.
 
 Note that the
-router leaves out of the models the exceptions that end on a clock. At the
-ports this only concerns the scan inputs of chains that begin in APB
-registers, which the func constraints bound by one APB period and which the
-models carry as plain setup and hold arcs to ``pclk``. The internal paths
+router leaves out of the models the exceptions that end on a clock. No port
+path takes one. Release 1.1 bounded scan inputs into APB registers by one APB
+period in func, and since release 1.2 every chain starts and ends on a core
+register, so that bound is gone. The internal paths
 through the SRAMs rest on typical-only SRAM views under a 10% derate, so
 their margins, and any model figure that depends on them, are estimates.
 
@@ -575,7 +575,9 @@ The block has full scan in 48 chains from ``scan_in[k]`` to
 ``scan_out[k]``, balanced to within one flop (about 480 flops each). In
 shift the APB registers take ``clk`` through the clock mux, so that every
 chain shifts on ``clk`` alone, and a lockup latch sits wherever a chain
-passes from the APB tree to the core tree. ``scan_en`` is also the test
+passes between the APB tree and the core tree. The APB registers of a chain
+sit between two runs of core registers, so every chain starts and ends on a
+core register. ``scan_en`` is also the test
 enable of every clock gate and holds them all open. Both test pins are
 static in each mode, and in function the chip holds them at 0. The scan
 inputs carry no data in func, and ``scan_out`` then follows the last flop
