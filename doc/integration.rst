@@ -415,7 +415,7 @@ lane's context buffer and one gate for its MERGE1 registers, 120 gates in
 all, and the lane input registers stay on the free clock. The chip delivers
 each clock to its north pin and balances it against the block's insertion
 delay, which the timing models give as their clock tree paths. The table
-gives that delay on the release layout, from the pin to the register clock
+gives that delay on the release 1.2 layout, from the pin to the register clock
 pins, read by ``make check-clock-tree`` (range) and by the sign-off (mean
 at the registers).
 
@@ -429,24 +429,24 @@ at the registers).
      - Mean at the registers
    * - ``clk``
      - SS
-     - 343.8 to 468.1 ps
-     - 381.3 ps
+     - 356.3 to 485.9 ps
+     - 391.6 ps
    * - ``clk``
      - FF
-     - 187.9 to 251.3 ps
-     - 212.4 ps
+     - 195.4 to 262.4 ps
+     - 219.4 ps
    * - ``pclk``
      - SS
-     - 215.6 to 264.0 ps
-     - 239.7 ps
+     - 210.0 to 255.4 ps
+     - 227.0 ps
    * - ``pclk``
      - FF
-     - 117.5 to 143.2 ps
-     - 131.0 ps
+     - 120.4 to 145.6 ps
+     - 131.5 ps
 
 The table holds for func. In shift, ``clk`` has the same range, and its
-mean at the registers, the APB registers included, is 381.4 ps at SS and
-212.5 ps at FF.
+mean at the registers, the APB registers included, is 391.6 ps at SS and
+219.5 ps at FF.
 
 The timing models cover two corners, each written in a session that loads
 only that corner's libraries: ``laoag_sidx_slow.lib`` at SS (0.63 V,

@@ -34,6 +34,30 @@ routing aims setup at 20 ps. After its hold repair it takes out hold buffers
 on paths within 30 ps of setup where the hold path keeps 10 ps without
 them, and repairs hold again.
 
+Clean rebuild and record
+------------------------
+
+``make signoff`` ran from a fresh clone of commit 4092a00 (the layout of
+aed158d), beside the locked limits and with ``build/`` linked to an empty
+folder. Every stage, view and check ran::
+
+   FAIL  exceptions   2 of 3 items passed, 3075 s
+         fail paths: 1 of 13 exceptions match no path in any mode: set_max_delay at constraints/laoag_sidx_func.sdc:104
+   FAIL  record       19 of 22 items passed, 0 s
+         fail cell_area_um2: 14687, recorded as 15438 (within 309)
+         fail excepted_endpoints: 958, recorded as 1015 (within 0.02)
+         fail wire_length_um: 1.3647e+06, recorded as 1.2936e+06 (within 2.59e+04)
+   SIGNOFF FAIL laoag_sidx (not signed off): 28 passed; failed: exceptions, record; not applicable: frozen, antenna, levels, faults
+
+The exception was the func bound on scan inputs into APB registers, which no
+path takes once every chain starts on a core register. Commit c9e81a5 drops
+it. The development build was then rebuilt from synthesis, and its final
+DEF is equal byte for byte to the clean rebuild's. The three figures that
+moved belong to the placement, exceptions and routing checks, and only these
+were recorded again, on that build, with ``signoff run
+signoff/laoag_sidx.toml --only placement,exceptions,routing --record``.
+Every other figure stayed within the record.
+
 Trials
 ------
 
@@ -175,60 +199,158 @@ trial 7. Detailed routing and the ECO round moved the worst slack by -14 to
      - +5.6
      - +5.6
 
-On trial 5 the worst slacks by mode and corner were:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - Mode
-     - Corner
-     - Setup (ps)
-     - Hold (ps)
-     - Worst setup path
-   * - func
-     - SS
-     - +35.7
-     - +25.6
-     - ``hdr_ready[2]`` into the output buffer
-   * - func
-     - TT
-     - +127.2
-     - +15.0
-     -
-   * - func
-     - FF
-     - +170.1
-     - +9.9
-     -
-   * - shift
-     - SS
-     - +3,705.4
-     - +25.6
-     -
-   * - shift
-     - TT
-     - +4,129.6
-     - +15.0
-     -
-   * - shift
-     - FF
-     - +4,362.0
-     - +9.9
-     -
-
 The ``hdr_ready`` path
 ----------------------
 
 The trial of ``scan_stitch_by_branch.rst`` lost its margin on the
 ``hdr_ready`` path because its flow took its port reference from an SRAM
 clock pin that the estimated wires then made 45 ps late. With the
-constraints read on the wires the budget no longer follows the scan order.
-The path is still the block's worst, since its budget counts from the
-reference's late clock and the capturing flop is timed on its early clock,
-about 66 ps apart at SS, and no common path gives that back at a port. In
-release 1.1 the worst setup endpoint was the core registers' event counter
-behind ``hdr_ready[2]`` (+19.2 ps) and the output buffer followed at
-+21.9 ps. In trial 5 the output buffer is worst at +35.7 ps and the event
-counter is at +47.5 ps. The path from the port to the buffer's D input now
-takes 222 ps at SS against 258 ps in 1.1, with no hold buffer on it.
+constraints read on the wires, the flow picks its reference from arrivals
+with wires, as sign-off does, so the budget no longer moves with the scan
+order. The path is still the block's worst, since
+its budget counts from the reference's late clock and the capturing flop is
+timed on its early clock, about 66 ps apart at SS, and no common path gives
+that back at a port. Its two ends are the same as in 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Worst setup endpoint behind ``hdr_ready`` at SS
+     - 1.1
+     - 1.2
+   * - Core registers' event counter (``u_core_regs.step``)
+     - +19.2 ps
+     - +27.7 ps
+   * - Output buffer (``u_push.buffer``)
+     - +21.9 ps
+     - +30.0 ps
+
+Neither worst path carries a hold cell. From the port, the path takes
+252 ps to the output buffer's D input and 261 ps to the event counter at SS,
+against 242 and 263 ps in 1.1.
+
+Before and after
+----------------
+
+Release 1.1 figures are from its clean rebuild (``release_1_1.rst``) and 1.2
+figures from the clean rebuild above, which the release run repeats. The
+hold-buffer counts come from ``make hold-buffers`` on each build, the clock
+figures from ``make check-clock-tree`` and the sign-off. Slack is the
+sign-off's, with 5% OCV and the SRAMs' 10% derate. Paths through the SRAMs,
+the IR drop and the power rest on typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Hold buffers after the tree
+     - 8,920
+     - 1,262
+   * - of which on scan inputs, input-register data, other data, SRAM inputs, other logic
+     - 6,476, 1,777, 2, 504, 161
+     - 117, 859, 8, 226, 52
+   * - Hold buffers after layout
+     - 12,069
+     - 2,331
+   * - of which on scan inputs
+     - 9,198
+     - 351
+   * - scan inputs by unit: context buffers, push and output buffers, request ports, input registers, banks, return crossbar, core registers, range hold, reset synchronizers
+     - 7,004, 1,019, 519, 303, 167, 86, 86, 8, 6
+     - 89, 44, 54, 48, 3, 18, 87, 8, 0
+   * - of which on input-register data
+     - 1,998
+     - 901
+   * - of which on other data inputs (context buffers, push and output buffers, others)
+     - 140 (25, 115, 0)
+     - 524 (300, 219, 5)
+   * - of which on SRAM inputs, other logic, several kinds
+     - 548, 173, 12
+     - 334, 219, 2
+   * - Scan hops between clock branches
+     - 13,746
+     - 122
+   * - Lockup latches
+     - 13
+     - 4
+   * - Cells after layout
+     - 93,445
+     - 84,208
+   * - Cell area after layout (um\ :sup:`2`)
+     - 15,438
+     - 14,687
+   * - Utilization after layout (cells and macros)
+     - 72.64%
+     - 71.39%
+   * - Setup WNS func, SS / TT / FF (ps)
+     - +19.2 / +114.5 / +156.2
+     - +27.7 / +116.5 / +160.9
+   * - Hold WNS func, SS / TT / FF (ps)
+     - +5.5 / +9.2 / +3.7
+     - +17.3 / +15.5 / +7.4
+   * - Setup WNS shift, SS / TT / FF (ps)
+     - +3,672.6 / +4,105.4 / +4,344.2
+     - +3,685.0 / +4,122.1 / +4,359.5
+   * - Hold WNS shift, SS / TT / FF (ps)
+     - +6.8 / +6.1 / +4.3
+     - +17.3 / +15.5 / +7.4
+   * - TNS
+     - 0 in every mode and corner
+     - 0 in every mode and corner
+   * - Core clock insertion at SS, FF (ps)
+     - 343.8 to 468.1, 187.9 to 251.3
+     - 356.3 to 485.9, 195.4 to 262.4
+   * - Mean register clock at SS, FF (ps)
+     - 381.3, 212.4
+     - 391.6, 219.4
+   * - Worst skew inside one branch, SS / FF (bar 60 ps)
+     - 49.4 / 27.5 ps
+     - 49.7 / 27.3 ps
+   * - Widest spread of sibling gates' mean arrivals in one lane, SS / FF
+     - 12.2 / 9.2 ps
+     - 14.2 / 12.3 ps
+   * - Latest SRAM clock after its bank's registers, SS / FF (bar 50 ps)
+     - 41.8 / 23.8 ps
+     - 42.6 / 24.0 ps
+   * - Port register skew at SS (bar 34.5 ps)
+     - 17.0 ps
+     - 14.9 ps
+   * - Clock slew, worst register clock pin at TT (bar 60 ps)
+     - 36.4 ps
+     - 37.2 ps
+   * - Clock slew, worst tree cell input at SS / FF
+     - 133.8 / 73.4 ps
+     - 125.8 / 69.5 ps
+   * - Power at the workload, TT (mW)
+     - 123.1
+     - 123.0
+   * - of which SRAMs, sequential, combinational, clock (mW)
+     - 99.5, 11.5, 6.5, 5.7
+     - 99.5, 11.6, 6.3, 5.7
+   * - SLVT share, final netlist
+     - 10.39%
+     - 13.23%
+   * - Static IR drop, VDD / VSS
+     - 0.56% / 0.53%
+     - 0.56% / 0.53%
+   * - Signal wire length (um)
+     - 1,293,554
+     - 1,364,747
+   * - Global route overflow, router violations after the ECO round
+     - 0, 0 (4 left by the route stage)
+     - 0, 0 (3 left by the route stage)
+
+The hold cells after layout fell to a fifth. Most of what is left pads the
+lane input registers behind the ``lkp_`` ports and the short paths from them
+into the context buffer, and the SRAM inputs, where the cause is the port
+budget or the macro's own hold time and no scan order can help. Those cells
+are now mostly delay cells: 2,291 of the 2,331 are HB1xp67 to HB4xp67, and
+137 other cells, port buffers among them, were sized to delay cells. The
+power hardly moved (123.1 to 123.0 mW): the combinational part fell by
+0.2 mW, and the scan wires, about 70 mm longer, load flop outputs that
+toggle in function. The setup repair at global route, aimed at 20 ps,
+raised the SLVT share from 10.4% to 13.2%, within the 35% limit.
