@@ -55,8 +55,12 @@ it. The development build was then rebuilt from synthesis, and its final
 DEF is equal byte for byte to the clean rebuild's. The three figures that
 moved belong to the placement, exceptions and routing checks, and only these
 were recorded again, on that build, with ``signoff run
-signoff/laoag_sidx.toml --only placement,exceptions,routing --record``.
-Every other figure stayed within the record.
+signoff/laoag_sidx.toml --only placement,exceptions,routing --record``. That
+run wrote cell area 14,687 um\ :sup:`2`, signal wire 1,364,747 um and 958
+excepted endpoints, and also the exception count (13 to 12) and the longest
+maximum delay (10.6896 to 0.6896 ns), which the dropped bound had set. Die
+and core area were written again unchanged. Every other figure stayed within
+the record.
 
 Trials
 ------

@@ -4,18 +4,18 @@ laoag_sidx,bench_block_latency_cycles,7
 laoag_sidx,bench_descriptors_per_cycle,4
 laoag_sidx,bench_lanes,4
 laoag_sidx,bench_random_descriptors_per_cycle,3.641
-laoag_sidx,cell_area_um2,15437.7
+laoag_sidx,cell_area_um2,14687
 laoag_sidx,core_area_um2,25973.9
 laoag_sidx,die_area_um2,61837.9
-laoag_sidx,excepted_endpoints,1015
-laoag_sidx,exceptions,13
+laoag_sidx,excepted_endpoints,958
+laoag_sidx,exceptions,12
 laoag_sidx,hold_slack_ns,0.004078
 laoag_sidx,lane_throughput_gdesc_per_s,1.45012
-laoag_sidx,max_delays_ns,10.6896
+laoag_sidx,max_delays_ns,0.6896
 laoag_sidx,period_ns,0.6896
 laoag_sidx,power_mw,123.108
 laoag_sidx,setup_slack_ns,0.018469
 laoag_sidx,synth_cells,64102
 laoag_sidx,throughput_gdesc_per_s,5.80046
 laoag_sidx,timed_endpoints,101534
-laoag_sidx,wire_length_um,1.29355e+06
+laoag_sidx,wire_length_um,1.36475e+06
