@@ -29,8 +29,7 @@ EQUIV_REMOVED_PORTS = scan_out
 # Broken copies
 # Each swaps pins A1 and B of one AO21 in the push unit of lane 0. The first copy takes the unit's
 # first AO21x1_ASAP7_75t_R. In the release 1.2 netlist its B input is a control net with dozens of
-# loads, the change reaches 13,238 compare points, and eqcheck pairs no registers and gives no
-# answer (exit 2). That copy stays as a listed miss: exit 2 is reported as LISTED, and exit 0 fails,
+# loads, and eqcheck finds no relation between the registers and gives no answer (exit 2). That copy stays as a listed miss: exit 2 is reported as LISTED, and exit 0 fails,
 # since a broken copy must never prove equal. The leaf copy takes an AO21 whose output reaches
 # the D input of one output-buffer register alone, and it must end as a difference (exit 1).
 EQUIV_BAD_CELL = AO21x1_ASAP7_75t_R
