@@ -227,3 +227,19 @@ those figures are estimates.
      - 0
      - 0 router violations after the ECO round
      - not kept
+   * - ``release_1_2.rst``, clean rebuild of commit 4092a00 (layout of aed158d)
+     - whole sign-off
+     - +27.7
+     - 0
+     - +7.4
+     - 0
+     - 0 markers
+     - cells 14,687 um\ :sup:`2`, 2,331 hold buffers after layout
+   * - ``release_1_2.rst``, release 1.2, commit 1a39320
+     - whole sign-off, release bars
+     - +27.7
+     - 0
+     - +7.4
+     - 0
+     - 0 markers
+     - cells 14,687 um\ :sup:`2`, 2,331 hold buffers after layout

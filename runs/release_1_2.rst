@@ -62,6 +62,39 @@ maximum delay (10.6896 to 0.6896 ns), which the dropped bound had set. Die
 and core area were written again unchanged. Every other figure stayed within
 the record.
 
+Release run
+-----------
+
+Release 1.2 is commit 1a39320, which holds the renewed record. ``make
+signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of it, beside the
+locked limits, with ``build/`` linked to a new, empty folder. Synthesis,
+every layout stage and the views were rebuilt, the views were read back,
+the sign-off ran with the release bars, and the project's own checks
+followed. It took 60 minutes.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  crossings    6 of 6 items passed, 220 s
+   PASS  slack        36 of 36 items passed, 825 s
+   PASS  mutants      2 of 2 items passed, 1336 s
+   PASS  drc          3 of 3 items passed, 1358 s
+   PASS  exceptions   3 of 3 items passed, 2590 s
+   PASS  clocks       13 of 13 items passed, 2590 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS laoag_sidx: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The final DEF is equal byte for byte to that of the plain clean rebuild and
+of the development build. The own checks passed: the floorplan and scan
+targets (48 chains of 484 to 485 flops, 4 lockup latches), the routed
+database in func and shift, the clock tree in both modes at SS and FF, the
+hold-buffer report (1,262 after the tree, 2,331 after layout), the four-state
+reset on the netlist, the SLVT share (0.91% and 13.23%), the scan shift
+through all 48 chains, the views' read-back with its four broken copies
+failing, the slot-gate faults (9 of 9 caught) and the context buffer proof
+with both broken copies failing.
+
 Trials
 ------
 
@@ -162,10 +195,9 @@ With the APB flops last, two chains ended on an APB flop, whose ``scan_out``
 is a live path from ``apb_clk`` to a port on the core clock's budget in func.
 Trial 6 puts the APB flops between the two halves of the chain's core flops,
 so the chains start and end on core flops, and crossings passes on it. Its
-global route then ended at -31.0 ps, because the setup repair was taken back
-whole::
-
-   [INFO RSZ-9930] The repair is taken back (WNS 23.644, TNS 0.0, area +0.8%): it cost hold slack.
+global route then ended at -31.0 ps, because the router's setup repair had
+reached +23.6 ps and was then taken back whole for the hold slack that it
+cost (its message is in ``tools/README.rst``).
 
 The repair sizes every cell, and it had turned port buffers that the tree
 stage's hold repair had sized to delay cells back into fast buffers. On
@@ -358,3 +390,19 @@ power hardly moved (123.1 to 123.0 mW): the combinational part fell by
 0.2 mW, and the scan wires, about 70 mm longer, load flop outputs that
 toggle in function. The setup repair at global route, aimed at 20 ps,
 raised the SLVT share from 10.4% to 13.2%, within the 35% limit.
+
+Not checked and open
+--------------------
+
+The DRC of the 1.2 layout was read in three draws of 131 windows, the
+sign-off's own and seeds 1 and 2, each passing with no judged marker
+(79,452, 81,726 and 79,080 stock markers). Their union on the die was not
+measured. The slack of the layout moves far with small changes upstream:
+trials 2 and 3 differ only within two chains, and read +22.0 and -0.6 ps
+after routing. The release layout is one draw of that, with +27.7 ps at
+sign-off. The hold cells left sit on the input registers' port paths, on the
+short paths from them into the context buffers and on the SRAM inputs; no
+order of the chains removes them, and no other change to them was tried.
+The first broken copy of ``make equiv-bad`` ended with no answer from
+the equivalence checker on this netlist and is a listed miss
+(``tools/README.rst``).
