@@ -117,6 +117,58 @@ $(LAYOUT_DIR)/routing.png: $(LAYOUT_DIR)/final.odb flow/picture
 $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/pdn.odb flow/power_sources.tcl
 	POWER_SOURCES=$@ $(LAYOUT) flow/power_sources.tcl > $(LAYOUT_DIR)/power_sources.log 2>&1 || (tail -20 $(LAYOUT_DIR)/power_sources.log; exit 1)
 
+# ECO 1 (release 1.3)
+# The patches in eco/eco1 are applied to a copy of the RTL, model and bench under the build
+# folder, and the copy is synthesized with the unchanged script as the ECO's reference netlist.
+# The ECO script then changes a copy of the 1.2 final database, which stays as it is.
+ECO1_DIR = $(BUILD)/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_PATCHES = $(wildcard eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch)
+ECO1_SOURCES = $(RTL) $(wildcard model/*.sv) $(shell find tb -type f | sort) $(ECO1_PATCHES)
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
+ECO1_NETLIST = $(ECO1_DIR)/synth/$(TOP).v
+ECO1_LAYOUT_DIR = $(ECO1_DIR)/layout
+ECO1_VIEWS_DIR = $(ECO1_DIR)/views
+
+.PHONY: eco1-src eco1-synth eco1-layout eco1-views
+
+eco1-src: $(ECO1_SRC)/applied.sha256
+eco1-synth: $(ECO1_NETLIST)
+
+$(ECO1_DIR)/src.sha256: $(ECO1_SOURCES) FORCE
+	$(call stamp,$(ECO1_SOURCES),patches=$(ECO1_PATCHES))
+
+$(ECO1_SRC)/applied.sha256: $(ECO1_DIR)/src.sha256
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl model tb $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+$(ECO1_DIR)/synth/inputs.sha256: $(ECO1_SRC)/applied.sha256 $(FUNC_SDC) tools/synthesis.tcl tools/tools.mk FORCE
+	$(call stamp,$(ECO1_RTL) $(FUNC_SDC) tools/synthesis.tcl tools/tools.mk,$(SYNTHESIS) top=$(TOP) threads=$(THREADS) platform=$(PLATFORM_DIR))
+
+$(ECO1_NETLIST): $(ECO1_DIR)/synth/inputs.sha256
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(ECO1_DIR)/synth \
+	  SYNTH_NETLIST=$@ $(SYNTHESIS) > $(ECO1_DIR)/synth/synth.log 2>&1 || (tail -20 $(ECO1_DIR)/synth/synth.log; exit 1)
+
+# The ECO script takes the 1.2 final database and its extraction, and writes its own folder.
+ECO1_INPUTS = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/eco1.tcl flow/eco_route.tcl $(TWO_CORNERS)
+
+eco1-layout: $(ECO1_LAYOUT_DIR)/final.gds
+
+$(ECO1_LAYOUT_DIR)/final.sha256: $(ECO1_INPUTS) tools/tools.mk FORCE
+	$(call stamp,$(ECO1_INPUTS) tools/tools.mk,$(LAYOUT) platform=$(PLATFORM_DIR))
+
+$(ECO1_LAYOUT_DIR)/final.odb: $(ECO1_LAYOUT_DIR)/final.sha256
+	ECO1_START=$(LAYOUT_DIR)/final.odb ECO1_LAYOUT_DIR=$(ECO1_LAYOUT_DIR) \
+	  /usr/bin/time -v $(LAYOUT) flow/eco1.tcl > $(ECO1_LAYOUT_DIR)/eco1.log 2>&1 || (tail -20 $(ECO1_LAYOUT_DIR)/eco1.log; exit 1)
+
+$(ECO1_LAYOUT_DIR)/gds.sha256: $(ECO1_LAYOUT_DIR)/final.odb flow/gds FORCE
+	$(call stamp,$(ECO1_LAYOUT_DIR)/final.def flow/gds,$(STREAM) platform=$(PLATFORM_DIR))
+
+$(ECO1_LAYOUT_DIR)/final.gds: $(ECO1_LAYOUT_DIR)/gds.sha256
+	GDS_DEF=$(ECO1_LAYOUT_DIR)/final.def GDS_OUT=$@ $(STREAM) flow/gds > $(ECO1_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO1_LAYOUT_DIR)/gds.log; exit 1)
+
 # Checks
 check-targets: $(LAYOUT_DIR)/detail.odb
 	$(OPENROAD) -exit -no_init scripts/check_targets.tcl
