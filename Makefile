@@ -130,7 +130,7 @@ ECO1_NETLIST = $(ECO1_DIR)/synth/$(TOP).v
 ECO1_LAYOUT_DIR = $(ECO1_DIR)/layout
 ECO1_VIEWS_DIR = $(ECO1_DIR)/views
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-views
+.PHONY: eco1-src eco1-synth eco1-layout eco1-views eco1-equiv eco1-equiv-old eco1-checks eco1-signoff
 
 eco1-src: $(ECO1_SRC)/applied.sha256
 eco1-synth: $(ECO1_NETLIST)
@@ -169,7 +169,35 @@ $(ECO1_LAYOUT_DIR)/gds.sha256: $(ECO1_LAYOUT_DIR)/final.odb flow/gds FORCE
 $(ECO1_LAYOUT_DIR)/final.gds: $(ECO1_LAYOUT_DIR)/gds.sha256
 	GDS_DEF=$(ECO1_LAYOUT_DIR)/final.def GDS_OUT=$@ $(STREAM) flow/gds > $(ECO1_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO1_LAYOUT_DIR)/gds.log; exit 1)
 
+# Proof of the ECO netlist against the patched RTL, and its difference from the 1.2 RTL
+ECO1_EQUIV = EQUIV_NETLIST=$(ECO1_LAYOUT_DIR)/final.v NETLIST=$(ECO1_NETLIST)
+
+eco1-equiv: $(ECO1_LAYOUT_DIR)/final.odb $(ECO1_NETLIST)
+	$(MAKE) equiv $(ECO1_EQUIV) EQUIV_BUILD=$(ECO1_DIR)/equiv EQUIV_RTL="$(ECO1_RTL)" RTL="$(ECO1_RTL)"
+
+eco1-equiv-old: $(ECO1_LAYOUT_DIR)/final.odb
+	$(MAKE) equiv-differs $(ECO1_EQUIV) EQUIV_BUILD=$(ECO1_DIR)/equiv_old
+
+# Views of release 1.3, from the ECO database into their own folder
+eco1-views: $(ECO1_LAYOUT_DIR)/final.gds
+	$(MAKE) views LAYOUT_DIR=$(ECO1_LAYOUT_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) VIEWS_GDS= EXTRA_LAYOUT_SOURCES=flow/eco1.tcl
+
+# The own checks on the ECO layout: target check, routed database, clock tree, four-state reset,
+# SLVT share and scan shift. The chains are the 1.2 layout's, since the ECO adds no register.
+eco1-checks: $(ECO1_LAYOUT_DIR)/final.odb $(ECO1_NETLIST) $(LAYOUT_DIR)/detail.odb
+	TARGET_PLACED_DEF=$(ECO1_LAYOUT_DIR)/final.def $(OPENROAD) -exit -no_init scripts/check_targets.tcl
+	$(MAKE) check-routed check-clock-tree LAYOUT_DIR=$(ECO1_LAYOUT_DIR) CHECKED_LAYOUT=
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/final.v XCHECK_BUILD=$(ECO1_DIR)/xcheck
+	$(MAKE) slvt SLVT_INPUT=$(ECO1_NETLIST) SLVT_FINAL=$(ECO1_LAYOUT_DIR)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO1_LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt SCAN_BUILD=$(ECO1_DIR)/scan
+
 # Checks
+# The checks of a routed layout take the 1.2 database unless a caller names another layout folder
+# and leaves CHECKED_LAYOUT empty, as the ECO's checks do.
+CHECKED_LAYOUT ?= $(LAYOUT_DIR)/final.odb
+VIEWS_GDS ?= $(LAYOUT_DIR)/final.gds
+EXTRA_LAYOUT_SOURCES ?=
+
 check-targets: $(LAYOUT_DIR)/detail.odb
 	$(OPENROAD) -exit -no_init scripts/check_targets.tcl
 
@@ -177,7 +205,7 @@ check-targets-fails:
 	bash tests/cases/check_targets/run.sh
 
 # The routed database against the CI bars; misses that signoff/pending lists pass.
-check-routed: $(LAYOUT_DIR)/final.odb
+check-routed: $(CHECKED_LAYOUT)
 	status=0; for mode in func shift; do \
 	  CHECK_MODE=$$mode $(LAYOUT) flow/check_routed.tcl > $(LAYOUT_DIR)/check_routed_$$mode.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|LISTED|check_routed)" $(LAYOUT_DIR)/check_routed_$$mode.log; \
@@ -185,7 +213,7 @@ check-routed: $(LAYOUT_DIR)/final.odb
 
 # Hold buffers after the tree and after layout, by the pin that they drive and by unit, with the
 # clock arrivals at both ends of every scan hop
-hold-buffers: $(LAYOUT_DIR)/final.odb
+hold-buffers: $(CHECKED_LAYOUT)
 	for stage in cts final; do \
 	  HOLD_STAGE=$$stage VIEW_CORNER=fast $(LAYOUT) flow/hold_buffers.tcl > $(LAYOUT_DIR)/hold_buffers_$$stage.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/hold_buffers_$$stage.log; exit 1; }; \
@@ -193,7 +221,7 @@ hold-buffers: $(LAYOUT_DIR)/final.odb
 	done
 
 # Insertion delay and skew of the final tree, one session for each mode and corner
-check-clock-tree: $(LAYOUT_DIR)/final.odb
+check-clock-tree: $(CHECKED_LAYOUT)
 	status=0; for mode in func shift; do for corner in slow fast; do \
 	  CHECK_MODE=$$mode VIEW_CORNER=$$corner $(LAYOUT) flow/clock_tree.tcl \
 	    > $(LAYOUT_DIR)/clock_tree_$${mode}_$$corner.log 2>&1 || status=1; \
@@ -240,12 +268,17 @@ ci:
 	$(MAKE) check-routed check-clock-tree check-clock-tree-fails
 	$(MAKE) scan-shift scan-shift-bad
 	$(MAKE) equiv equiv-bad
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_eco1_function
+	$(MAKE) eco1-layout
+	$(MAKE) check-routed LAYOUT_DIR=$(ECO1_LAYOUT_DIR) CHECKED_LAYOUT=
+	$(MAKE) eco1-equiv
 
 # The whole sign-off, from every stage to GDS
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# The views come first, since the sign-off holds the committed ones equal to them.
+# The views come first, since the sign-off holds the committed ones equal to them. Release 1.2
+# is built and signed off first, then ECO 1 is applied to its database and signed off as 1.3.
 signoff:
 	$(MAKE) layout $(LAYOUT_DIR)/power_sources.toml
 	@cmp -s $(LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
@@ -253,6 +286,13 @@ signoff:
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) check-targets check-routed check-clock-tree hold-buffers xcheck-netlist slvt scan-shift views-readback-fails slot-gates context-equiv
+	$(MAKE) eco1-signoff
+
+# ECO 1 alone, on a built 1.2 database
+eco1-signoff:
+	$(MAKE) eco1-src eco1-synth eco1-layout eco1-views
+	$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco1
+	$(MAKE) eco1-checks eco1-equiv eco1-equiv-old eco1-cross
 
 # Hand-off views
 # The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and
@@ -262,13 +302,13 @@ signoff:
 # since that commit marks it as modified, so that such views are not committed as they stand.
 LAYOUT_SOURCES = $(sort $(filter-out $(BUILD)/%,$(SYNTH_INPUTS) tools/tools.mk $(GDS_INPUTS) \
   $(foreach stage,$(STAGES),$(inputs_$(stage)))))
-LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES))$(if $(shell git status --porcelain -- $(LAYOUT_SOURCES)),-modified)
+LAYOUT_COMMIT = $(shell git log -1 --format=%H -- $(LAYOUT_SOURCES) $(EXTRA_LAYOUT_SOURCES))$(if $(shell git status --porcelain -- $(LAYOUT_SOURCES) $(EXTRA_LAYOUT_SOURCES)),-modified)
 view_header = sed -i '1i $(1) $(2), written by $(3) from the layout of commit $(LAYOUT_COMMIT)$(4)' $(VIEWS_DIR)/$(5)
 
 # The views are then read back in a fresh OpenROAD session, as chip integration reads them.
 # That session runs without LAYOUT_DIR, so that a stage script shipped as a view cannot reach
 # the layout's databases.
-views: $(LAYOUT_DIR)/final.gds
+views: $(VIEWS_GDS)
 	@case "$(LAYOUT_COMMIT)" in [0-9a-f]*) ;; *) echo "views: git gives no commit of the layout sources"; exit 1;; esac
 	mkdir -p $(VIEWS_DIR)
 	rm -f $(VIEWS_DIR)/$(TOP).* $(VIEWS_DIR)/$(TOP)_*

@@ -16,10 +16,10 @@ model = ["build/eco1/src/tb/models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["build/eco1/src/tb/models/fakeram7_256x32.v"]
 
-# The start of the ECO: the release 1.2 final database, whose outline, pins, clock tree and cell
-# places are kept
+# The start of the ECO: the release 1.2 final layout (its DEF, which the ECO script's database was
+# written with), whose outline, pins, clock tree and cell places are kept
 [frozen]
-start = "build/layout/final.odb"
+start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # Goals of the late change, set from the resynthesized reference before the first ECO run. In the
