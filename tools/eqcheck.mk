@@ -40,7 +40,7 @@ EQUIV_LEAF_CELL = g_lane[0].u_push._3998_
 # the real folder with its inputs in in/ and stages/ below it.
 equiv_work = mkdir -p $(EQUIV_BUILD) && cd $(EQUIV_BUILD) && pwd -P
 
-.PHONY: equiv equiv-bad
+.PHONY: equiv equiv-bad equiv-differs
 
 # Reference
 $(EQUIV_BUILD)/in/ref.v: $(EQUIV_RTL) design.json tools/eqcheck.mk
@@ -139,5 +139,13 @@ equiv-bad: $(EQUIV_BUILD)/in/ref.v $(EQUIV_BUILD)/in/final_bad.v $(EQUIV_BUILD)/
 	elif [ "$$first" = 2 ]; then echo "equiv-bad: LISTED first copy, no answer (exit 2), a listed miss (tools/README.rst)"; \
 	else echo "equiv-bad: FAIL first copy, exit $$first where a difference was expected"; status=1; fi; \
 	exit $$status
+
+# A netlist that must differ from the RTL, such as the ECO netlist against the release it came
+# from: only a difference (exit 1) passes, and a proof or no answer fails.
+equiv-differs: $(EQUIV_BUILD)/in/ref.v $(EQUIV_BUILD)/in/final.v $(EQUIV_BUILD)/stages/hints.lec
+	$(call equiv_run,final)
+	@grep -h "Found difference\|points that differ" $(EQUIV_BUILD)/final.log | head -4
+	@status=$$(cat $(EQUIV_BUILD)/final.rc); if [ "$$status" = 1 ]; then echo "equiv-differs: PASS, the difference was found"; \
+	else echo "equiv-differs: FAIL, exit $$status where a difference was expected"; exit 1; fi
 
 .DEFAULT_GOAL := $(equiv_default_goal)
