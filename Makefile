@@ -292,7 +292,7 @@ signoff:
 eco1-signoff:
 	$(MAKE) eco1-src eco1-synth eco1-layout eco1-views
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco1
-	$(MAKE) eco1-checks eco1-equiv eco1-equiv-old eco1-cross
+	$(MAKE) eco1-checks eco1-equiv eco1-equiv-old eco1-cross eco1-cross-bad
 
 # Hand-off views
 # The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and

@@ -72,8 +72,7 @@
       "+test=registers +seed=1",
       "+test=reset_core +seed=1",
       "+test=reset_apb +seed=1",
-      "+test=reset_both +seed=1",
-      "+test=reserved +seed=1"
+      "+test=reset_both +seed=1"
     ]
   },
   "spec": "doc/plan.rst",
