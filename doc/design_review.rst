@@ -7,9 +7,11 @@ requirements and the plan. They worked concrete cases through it and
 recomputed its budgets. Findings R1 to R17 came from that review, and cases
 C1 to C5 from a second pass over the fixed plan. Findings R18 to R21 came
 from the review of release 1.1, which put the context buffer's slot fields
-and the push unit's MERGE1 registers behind clock gates. Each fix below is part of
-the specification, and each row names the testbench run or the layout run
-that covers it.
+and the push unit's MERGE1 registers behind clock gates. Findings R22 to
+R26 came from the review of the plan for release 1.3, a functional ECO on
+the 1.2 layout that keeps the special-purpose labels out of the tables.
+Each fix below is part of the specification, and each row names the
+testbench run or the layout run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -257,4 +259,61 @@ that covers it.
        enable's arrival at a would-be gate's clock pin.
      - ``runs/outline_1_1.rst`` (the missed enable), ``runs/release_1_1.rst``
        (sign-off timing, other enable-held registers)
-
+   * - R22
+     - Global range at base 0, size 4096, index base 0, local range at base
+       0x40000, index base 2048, and lane 0 takes label 5. A patch that
+       clears the global hit makes the index select pick 2053, which the
+       free request index registers load at every lane clock edge. An ECO
+       that gates only the allocations leaves them loading 5, so the
+       register comparison with the resynthesized reference fails, and only
+       after the whole ECO route and extraction.
+     - Serious
+     - The patch and the ECO script cut in at the same points: the binding
+       and adjacency allocations, the second entry's invalid term and ID
+       bits [15:8]. The range hits and the index select are unchanged, and
+       the ECO record lists each register whose next state changed.
+     - ``make eco1-equiv``, and the sign-off's equivalence check of
+       laoag_sidx_eco1
+   * - R23
+     - The locked bench expects ID 0x51D0_0100 + LANES and label 0 to give
+       BINDING under a global range based at 0, so the ECO's bench patch
+       must change existing expectations. Applied to a copy, it escapes the
+       comparison of the testbench with its lock.
+     - Serious
+     - The bench patch is written by someone other than the RTL patch's
+       author and changes only the expectations that the new function
+       changes. The locked 1.2 bench must fail on the patched RTL at exactly
+       those, and the patched bench on the 1.2 RTL at the new and changed
+       checks. The goals on cells added and nets routed again stay in the
+       ECO's own configuration, set from the reference netlist before the
+       first ECO run.
+     - ``make eco1-cross``, the goals in ``signoff/laoag_sidx_eco1.toml``
+   * - R24
+     - A register added to meet timing on the new logic is a new clock sink,
+       which the kept clock tree forbids, and every place for it adds a
+       cycle to the 7 and 11 cycle latencies.
+     - Minor
+     - No register. The added cells are sized and given another threshold
+       voltage where their timing needs it, and a miss that remains is
+       listed with its figure.
+     - ECO timing at SS and FF in both modes (sign-off slack of
+       laoag_sidx_eco1, ``runs/eco1.rst``), the frozen ``clock_tree`` check
+   * - R25
+     - The committed LEF and pin order carry the layout commit in their
+       first line, so views committed for 1.3 fail 1.2's rebuilt check, and
+       the reverse.
+     - Minor
+     - The ECO writes its views into ``build/eco1/views``, they are committed
+       as ``views/laoag_sidx_eco1.lef`` and
+       ``views/laoag_sidx_eco1_pins.csv``, and the ECO's configuration
+       compares those.
+     - the ``[[rebuilt]]`` entries of laoag_sidx and laoag_sidx_eco1 in one
+       ``make signoff``
+   * - R26
+     - With ``lse_count`` 6 and active label 3 the plan gave PASS, where the
+       specification gives INVALID.
+     - Minor
+     - The ``lse_count`` outcomes stand ahead of the reserved-label rule, and
+       a label below 16 gives PASS only with ``lse_count`` 1 to 4.
+     - the directed case ``lse_count`` 6 with active label 3 in
+       ``test=invalid``

@@ -203,7 +203,8 @@ A layout built from sources that differ from that commit carries the commit
 with ``-modified``. The LEF abstract and the pin order are kept under
 ``views/`` in the repository as well, and the sign-off compares them with
 the ones just built. The Liberty models stay out of the repository, because
-each is over 5 MB, as do the GDS, netlist and SPEF.
+each is over 5 MB, as do the GDS, netlist and SPEF. Release 1.3 has views
+of its own (see Release 1.3).
 
 Once written, the views are read back in a fresh OpenROAD session, as a
 chip build reads them. The session reads the abstract over the kit's
@@ -608,6 +609,34 @@ the timing models' arcs that pass through them, the static IR drop, which
 uses 3.0 mW for each SEG macro and 1.2 mW for each ADJ macro, and the power,
 of which the SRAMs are about 99.5 of 123.1 mW at TT. DRC and LVS do not see
 inside the macros.
+
+Release 1.3
+===========
+
+Release 1.3 is the layout of release 1.2 with one functional ECO (design
+specification, section Release 1.3). It keeps 1.2's outline, pins, pin
+order, clock tree and cell placement, and adds a few combinational cells in
+the lanes and in the APB read path. The abstract and the pin order are
+therefore 1.2's, and ``views/laoag_sidx_eco1.lef`` and
+``views/laoag_sidx_eco1_pins.csv`` differ from ``views/laoag_sidx.lef`` and
+``views/laoag_sidx_pins.csv`` only in their first line. The timing models,
+netlist, SPEF, GDS and SDC views of 1.3 must be taken from
+``make eco1-views``, which writes them from the ECO database into
+``build/eco1/views`` under the same file names as ``make views``. They are
+not committed.
+
+Software sees three changes. ID reads 0x51D0_0204 at ``LANES`` = 4, against
+0x51D0_0104 in release 1.2. The special-purpose labels 0 to 15 never select
+a table entry, whatever the ranges hold. A continuing segment-list entry
+whose stored binding label is below 16 now ends the pass as INVALID and
+counts in the INVALID counter, so software should store no such label.
+Everything else at the ports and registers is as in release 1.2 (interface
+specification, section Changes from release 1.2).
+
+Releases 1.2, 1.1 and 1.0 stay buildable. The 1.2 sources are unchanged,
+so ``make`` still builds the 1.2 database and its views into
+``build/views``, and 1.1 and 1.0 rebuild from their own commits (58add71
+and c1bba62).
 
 Status
 ======

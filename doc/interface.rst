@@ -295,8 +295,8 @@ APB-domain registers
    * - 0x000
      - ID
      - RO
-     - 0x51D0_0100 + LANES
-     - [7:0] LANES, [15:8] version (1), [31:16] 0x51D0.
+     - 0x51D0_0200 + LANES
+     - [7:0] LANES, [15:8] version (2), [31:16] 0x51D0.
    * - 0x004
      - STATUS
      - RO, W1C
@@ -433,7 +433,8 @@ handshake, and all are read-only.
      - INVALID
      - RO
      - 0
-     - INVALID results.
+     - INVALID results, those of a continuing second entry with a binding
+       label below 16 included.
    * - 0x150
      - CONFLICTS
      - RO
@@ -568,7 +569,13 @@ its reads. Software keeps lists whole by replacing them make-before-break.
   index base 0x100, store new lists under labels 17000 to 17999, wait for
   the recirculation time, and only then shrink the range.
 * **Stored binding label.** A continuing entry's stored binding label must
-  select, through the global range, the entry at its next pointer.
+  select, through the global range, the entry at its next pointer. It must be
+  16 or above, because a label below 16 selects nothing, and a pass that
+  would push one as its binding label ends in INVALID.
+* **Special-purpose labels.** A range commit that covers labels below 16 is
+  accepted, but only the range's labels from 16 up select entries. An active
+  label below 16 reads no table (design specification, section
+  Classification).
 * **ADJ words.** An entry that starts a pass needs a valid ADJ word.
 * **After a reset.** After a core reset the shadow ranges still hold the last
   values, and one range commit restores the ranges in force. A table write
@@ -659,3 +666,15 @@ chains differ in length by one flop at most. All clock gates are open, the
 APB registers shift on ``clk``, and both reset pins act directly on the
 logic. In func ``scan_en`` and ``scan_mode`` are 0, and ``scan_in`` is
 ignored.
+
+
+Changes from release 1.2
+========================
+
+Release 1.3 changes three things that are seen at the ports and registers.
+An active label below 16 never selects a table entry, whatever the ranges
+hold, a continuing second entry with a binding label below 16 gives INVALID
+and counts in INVALID, and ID reads 0x51D0_0200 + ``LANES`` (0x51D0_0204
+at ``LANES`` = 4). Ports, pins, latencies, throughput, the other registers,
+the outcomes where requests meet and the effect of each reset are as in
+release 1.2.

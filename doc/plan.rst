@@ -38,7 +38,8 @@ result BINDING.
 
 The interface specification gives what is seen at the ports
 and registers, and the outcome wherever requests meet. The reference model
-in ``model/`` is the executable form of the function section below.
+in ``model/``, with the model patch of release 1.3 applied, is the
+executable form of the function section below (see Release 1.3).
 
 
 Function
@@ -130,8 +131,8 @@ An output is 320 bits. Lane ``l`` uses ``hdr_desc[320l+319:320l]``.
      - Meaning
    * - 0
      - PASS
-     - The active label is in neither range, or there is no valid LSE.
-       The stack is unchanged.
+     - The active label is in neither range or is below 16, or there is no
+       valid LSE. The stack is unchanged.
    * - 1
      - BINDING
      - A binding SID was expanded and its list is complete.
@@ -230,11 +231,18 @@ coefficient owns a block of one memory. Both ranges index the same 4096
 entries, and software divides them up. When the ranges overlap, the global
 range wins.
 
+Labels 0 to 15 are the special-purpose labels of MPLS. An active label below
+16 lies in neither range, whatever the ranges hold, so it never selects a
+table entry. Software may still program a range that starts below 16, and
+only its labels from 16 up then select entries.
+
 A descriptor is classified in the cycle after it enters the input register,
-with the ranges in force in that cycle. The outcomes are:
+with the ranges in force in that cycle. The outcomes, in this order, are:
 
 * ``lse_count`` 0 gives PASS, and ``lse_count`` 5 to 7 gives INVALID, with
-  no table read.
+  no table read. These two hold whatever the active label is.
+* With ``lse_count`` 1 to 4, an active label below 16 gives PASS with no
+  table read.
 * An active label in neither range gives PASS.
 * An active label in the local range reads ADJ only at its index. A clear
   valid bit gives INVALID. Otherwise the result is ADJACENCY.
@@ -242,6 +250,10 @@ with the ranges in force in that cycle. The outcomes are:
   access (the first entry, A). If A has ``next_valid`` set, the lane then
   reads SEG only at ``A.next_index`` (the second entry, B), 4 cycles later
   through the chain loop.
+
+For example, with the global range at base 0, size 4096 and index base 0,
+label 3 with ``lse_count`` 2 gives PASS and reads nothing, label 3 with
+``lse_count`` 6 gives INVALID, and label 16 reads the entry at index 16.
 
 Expansion
 ---------
@@ -319,6 +331,8 @@ The result is INVALID, with the output given above, in each of these cases:
 * A has ``next_valid`` set and ``A.next_index`` equals A's own index.
 * B has ``next_valid`` set and ``B.next_index`` equals B's own index.
 * B continues and has ``bind_valid`` clear.
+* B continues and ``B.bind_label`` is below 16, which would push a
+  special-purpose label as the binding label.
 * B continues and ``B.bind_label`` equals the active label.
 * B continues and A.count + B.count is 8, because a continuing pass can
   carry at most seven labels read under the binding label.
@@ -336,7 +350,9 @@ pushes the labels read with the stored binding label on top, sets
 recirculate, and adds one to the pass count. The router sends the packet
 round again, and on the next pass the stored binding label is the active
 label. It must select, through the global range, the entry at B's next
-pointer. The hardware does not check this, and software must keep it.
+pointer. The hardware does not check this, and software must keep it. A
+stored binding label below 16 can select nothing, and a pass that would push
+one ends in INVALID instead (see Invalid cases).
 Because of the pass limit, a loop in the tables ends in INVALID after at
 most seven recirculations. TTL is copied, not decremented, so TTL cannot end
 such a loop.
@@ -1186,7 +1202,8 @@ order, and checks the valid/ready rules of both interfaces. Its runs are:
        one-command rewrite of both halves under traffic, ranges at both
        ends of the label space, and refused ranges.
    * - ``test=invalid``
-     - Pass-through and each invalid case, one by one.
+     - Pass-through and each invalid case, one by one, and the
+       special-purpose labels (see Release 1.3).
    * - ``test=stalls``
      - Output stalls, single-cycle ``hdr_ready`` pulses high and low, gaps
        in ``lkp_valid``.
@@ -1253,3 +1270,85 @@ sequence. It compares the pointers, the completion flags and the control
 outputs in every cycle, and each slot's fields and the head outputs once
 they were written after the last reset, since both releases hold undefined
 values before that.
+
+
+Release 1.3
+===========
+
+Release 1.3 is the layout of release 1.2 with one functional ECO, which
+keeps the special-purpose labels out of the tables. In release 1.2 the
+classifier compared the active label with the two ranges alone, so a range
+based below 16 let a special-purpose label select a table entry, and a
+stored binding label below 16 came back on the next pass as a
+special-purpose label on top of the stack. Three things change. An active
+label below 16 is in neither range (see Classification), a continuing second
+entry whose binding label is below 16 gives INVALID and counts in the
+INVALID counter (see Invalid cases), and ID.version reads 2, so that ID
+reads 0x51D0_0200 + ``LANES``. Everything else is release 1.2's: the ranges
+and the index arithmetic, the latencies of 7 and 11 cycles, the bank access
+of 4 cycles, throughput, counters, ports, registers, reset behaviour, the
+outline, the pins and their order, and the LEF abstract.
+
+The RTL, model, testbench, constraints and flow of release 1.2 stay as they
+are, so make still rebuilds the 1.2 database. The change is a set of
+patches in ``eco/eco1`` (``rtl.patch``, ``model.patch`` and ``tb.patch``),
+which make applies to a copy under ``build/eco1/src``. The patched copy is
+synthesized with the unchanged synthesis script, and that netlist is the
+reference for the ECO.
+
+Equivalence compares the next state of every register with the reference,
+so the RTL patch and the ECO script must cut in at the same points. The
+reserved-label term gates the classifier's binding and adjacency allocation
+decisions, while the range hits and the index select stay as they are. The
+index select feeds the request index registers, whose free entries load it
+at every lane clock edge whether a request is valid or not, and gating a
+range hit would change what they load with no effect at the outputs. For example, with the global range
+at base 0, size 4096 and index base 0, and the local range at base 0x40000
+with index base 2048, label 5 would load the local index 2053 instead of 5.
+The binding-label term goes into the second entry's invalid term, and the
+version into ID bits [15:8]. No register is added. A register would be a
+new clock sink under the kept clock tree, and any place for it would cost a
+cycle of latency, so the new logic meets its timing through the sizing and
+threshold voltage of the added cells alone. A miss that remains is listed
+with its figure.
+
+The ECO script ``flow/eco1.tcl`` takes a copy of the 1.2 final database and
+writes its own folder, ``build/eco1/layout``. It finds its cut points from
+the registers, whose names the layout keeps. Where synthesis shared the
+allocation terms with other logic, it finds them by evaluating the lane's
+logic on random patterns and matching the nets against the terms that the
+change gates. It adds combinational cells in free sites next to their logic,
+moves no start cell, routes only the nets that it touched, extracts, and
+repairs only the added cells, in drive strength and threshold voltage.
+
+The ECO has its own sign-off configuration,
+``signoff/laoag_sidx_eco1.toml``. It takes the block's limits unchanged and
+names the patched RTL, testbench and reference netlist. Its ``[frozen]``
+table on the 1.2 final layout keeps ports, pins, pin order, outline, clock
+tree and placement. Its goals allow at most 112 added cells and 458 nets
+routed again, and both were set from the reference netlist's changed cones
+before the first ECO run. The cell goal is what the reference adds in the
+fan-in cones of the registers whose next state changes, and the net goal
+allows each added cell its output net and its input nets. ``make signoff``
+builds and signs off release 1.2, then applies the ECO and signs that off.
+
+The views of release 1.3 come from the ECO database into
+``build/eco1/views``. Because the first line of the abstract and of the pin
+order names the layout commit, these two are committed under names of
+their own (``views/laoag_sidx_eco1.lef`` and
+``views/laoag_sidx_eco1_pins.csv``), and each configuration compares its
+own. They equal 1.2's apart from that line.
+
+The testbench patch is written from this specification by someone other
+than the RTL patch's author. It changes only the ID expectations and the one
+case of ``test=invalid`` whose active label is 0 (label 0 under a global
+range based at 0, which now gives PASS). To ``test=invalid`` it adds
+directed cases: each label from 0 to 16 as active label under a global and
+under a local range based at 0, overlapping ranges, ``lse_count`` 0 and 5
+to 7 with a reserved label, a continuing B with binding label 0, 15 and 16,
+recirculated passes, and reads of ID and of the INVALID counter.
+``make eco1-cross`` runs the locked 1.2 testbench on the patched RTL, which
+must fail only at the changed checks, and the patched testbench on the 1.2
+RTL, which must fail at the new and changed checks. ``make eco1-equiv``
+proves the ECO netlist equal to the patched RTL, and ``make eco1-equiv-old``
+must find it different from the 1.2 RTL.
