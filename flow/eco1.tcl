@@ -584,23 +584,44 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # The read of ID at address 0 answers a pending read that owns no handshake. Its bit 8 is now
 # clear and bit 9 set; every other read keeps bits 8 and 9 as they were. The old bit 8 carries
 # the port reset, so the new bit 9 takes it from there.
+# Every input port drives one buffer or inverter, which the port check of sign-off asks for, so
+# the port signals are taken behind it, in whichever sense it gives; an inverter is added only
+# where that sense does not suit.
+proc port_input {name} {
+  set loads [lmap iterm [[port_net $name] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "port $name drives [llength $loads] cell pins, not one buffer"
+  }
+  set cell [[lindex $loads 0] getInst]
+  set master [[$cell getMaster] getName]
+  if {![regexp {^(BUF|INV)} $master -> kind]} {
+    error "port $name drives $master, not a buffer or inverter"
+  }
+  return [list [pin_net $cell Y] [expr {$kind eq "INV"}]]
+}
+proc port_sense {name inverted_wanted} {
+  lassign [port_input $name] net inverted
+  if {$inverted == $inverted_wanted} {
+    return $net
+  }
+  regsub -all {[^A-Za-z0-9]+} $name _ label
+  return [add_cell id_${label}_sense INVx1_ASAP7_75t_R [list A $net]]
+}
 set data8 [pin_net [register "u_apb.apb_prdata\[8\]"] D]
 set data9 [pin_net [register "u_apb.apb_prdata\[9\]"] D]
 set address_high {}
 foreach group {0 1 2} {
   set inputs {}
   foreach pin {A B C D} index {0 1 2 3} {
-    lappend inputs $pin [port_net "apb_paddr\[[expr {4 * $group + $index}]\]"]
+    lappend inputs $pin [port_sense "apb_paddr\[[expr {4 * $group + $index}]\]" 0]
   }
   lappend address_high [add_cell id_address_$group OR4x1_ASAP7_75t_R $inputs]
 }
-set id_select [add_cell id_select NOR3x1_ASAP7_75t_R [list A [lindex $address_high 0] B [lindex $address_high 1] C [lindex $address_high 2]]]
-set enable_low [add_cell id_enable_low INVx1_ASAP7_75t_R [list A [port_net apb_penable]]]
-set waiting [add_cell id_setup_or_wait OR2x2_ASAP7_75t_R [list A $enable_low B [inverted u_apb.ready]]]
+set address_any [add_cell id_address OR3x1_ASAP7_75t_R [list A [lindex $address_high 0] B [lindex $address_high 1] C [lindex $address_high 2]]]
+set id_selected [add_cell id_selected NOR2x1_ASAP7_75t_R [list A $address_any B [port_sense apb_psel 1]]]
+set waiting [add_cell id_setup_or_wait OR2x2_ASAP7_75t_R [list A [port_sense apb_penable 1] B [inverted u_apb.ready]]]
 set no_handshake [add_cell id_no_handshake XNOR2x1_ASAP7_75t_R [list A [inverted "u_apb.hs_state\[0\]"] B [inverted "u_apb.hs_state\[1\]"]]]
-set reading [add_cell id_reading INVx1_ASAP7_75t_R [list A [port_net apb_pwrite]]]
-set id_selected [add_cell id_selected AND2x2_ASAP7_75t_R [list A $id_select B [port_net apb_psel]]]
-set id_read [add_cell id_read AND4x1_ASAP7_75t_R [list A $id_selected B $waiting C $no_handshake D $reading]]
+set id_read [add_cell id_read AND4x1_ASAP7_75t_R [list A $id_selected B $waiting C $no_handshake D [port_sense apb_pwrite 1]]]
 set id_read_low [add_cell id_read_low INVx1_ASAP7_75t_R [list A $id_read]]
 set data8_new [add_cell id_bit8 AND2x2_ASAP7_75t_R [list A $data8 B $id_read_low]]
 set data9_new [add_cell id_bit9 AO21x1_ASAP7_75t_R [list A1 $data8 A2 $id_read B $data9]]
@@ -931,9 +952,9 @@ extract
 
 # Repair of the added logic
 # A new cell on a path with less than the aim of setup slack at SS is tried in every drive and
-# threshold voltage of its function, on the extracted wires; the master that gives the new cells'
-# worst setup slack the most, with their hold at FF above its bar and the whole design's setup
-# not lower, is kept. A cell that grows is placed again in free sites. Old cells are never sized.
+# threshold voltage of its function, on the extracted wires; the master that gives the path
+# through the cell the most, with the new cells' worst setup slack not lower, their hold at FF
+# above its bar and the whole design's setup not lower, is kept. A cell that grows is placed again in free sites. Old cells are never sized.
 set setup_aim 25.0
 set hold_bar 5.0
 proc variants {master} {
@@ -950,7 +971,7 @@ proc variants {master} {
   return [lsort -unique $names]
 }
 set resized {}
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set slacks [new_cell_slacks]
   if {[worst_of $slacks 0] >= $setup_aim} {
     break
@@ -963,14 +984,19 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     set old [[$inst getMaster] getName]
     set best $old
-    set best_slack [worst_of [new_cell_slacks] 0]
+    set start [new_cell_slacks]
+    set floor [worst_of $start 0]
+    set best_own [lindex [dict get $start $inst] 0]
+    set best_slack $floor
     set design_setup [sta::worst_slack -max]
     foreach candidate [variants $old] {
       replace_cell [$inst getName] $candidate
       set trial [new_cell_slacks]
-      if {[worst_of $trial 0] > $best_slack + 0.1 && [worst_of $trial 1] >= $hold_bar &&
+      set own [lindex [dict get $trial $inst] 0]
+      if {$own > $best_own + 0.1 && [worst_of $trial 0] >= $floor && [worst_of $trial 1] >= $hold_bar &&
           [sta::worst_slack -max] >= min($design_setup, [worst_of $trial 0])} {
         set best $candidate
+        set best_own $own
         set best_slack [worst_of $trial 0]
       }
     }

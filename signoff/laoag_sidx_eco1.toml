@@ -23,8 +23,9 @@ start = "build/layout/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 # Goals of the late change, set from the resynthesized reference before the first ECO run. In the
-# fan-in cones of the 202 registers whose next state the change touches, the reference holds
-# 3,506 cells against the 1.2 netlist's 3,394, so the ECO may add at most those 112. Each added
+# fan-in cones of the 202 registers that read the changed terms (the 198 whose next state changes,
+# and bit 0 of each lane's merge_result), the reference holds 3,506 cells against the 1.2
+# netlist's 3,394, so the ECO may add at most those 112. Each added
 # cell routes its output net and at most the nets of its inputs again, 3.09 a cell in the
 # reference's cones, which bounds the nets routed again at 112 x 4.09.
 [[goal]]
