@@ -268,6 +268,7 @@ ci:
 	$(MAKE) check-routed check-clock-tree check-clock-tree-fails
 	$(MAKE) scan-shift scan-shift-bad
 	$(MAKE) equiv equiv-bad
+	$(MAKE) eco1-src
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_eco1_function
 	$(MAKE) eco1-layout
 	$(MAKE) check-routed LAYOUT_DIR=$(ECO1_LAYOUT_DIR) CHECKED_LAYOUT=
