@@ -243,3 +243,35 @@ those figures are estimates.
      - 0
      - 0 markers
      - cells 14,687 um\ :sup:`2`, 2,331 hold buffers after layout
+   * - ``eco1.rst``, ECO 1 trial 1, every other net held
+     - ECO routing, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 17 to 25 router violations
+     - 73 cells added
+   * - ``eco1.rst``, ECO 1 trial 6, cut points by value
+     - ECO, sign-off slack and equivalence
+     - +9.7
+     - 0
+     - +7.4
+     - 0
+     - not run
+     - 81 cells added
+   * - ``eco1.rst``, ECO 1 trial 10, cut gates at their cell
+     - ECO, sign-off slack
+     - +24.1
+     - 0
+     - +7.4
+     - 0
+     - not run
+     - 78 cells added; 13 ports met logic unbuffered
+   * - ``eco1.rst``, ECO 1 trial 12, development build
+     - whole sign-off of ``laoag_sidx_eco1``
+     - +25.6
+     - 0
+     - +7.3
+     - 0
+     - 0 markers
+     - cells 14,695 um\ :sup:`2`, 78 cells added, 261 nets routed again

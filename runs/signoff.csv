@@ -19,3 +19,23 @@ laoag_sidx,synth_cells,64102
 laoag_sidx,throughput_gdesc_per_s,5.80046
 laoag_sidx,timed_endpoints,101534
 laoag_sidx,wire_length_um,1.36475e+06
+laoag_sidx_eco1,bench_bank_access_cycles,4
+laoag_sidx_eco1,bench_block_latency_cycles,7
+laoag_sidx_eco1,bench_descriptors_per_cycle,4
+laoag_sidx_eco1,bench_lanes,4
+laoag_sidx_eco1,bench_random_descriptors_per_cycle,3.641
+laoag_sidx_eco1,cell_area_um2,14695.1
+laoag_sidx_eco1,core_area_um2,25973.9
+laoag_sidx_eco1,die_area_um2,61837.9
+laoag_sidx_eco1,excepted_endpoints,958
+laoag_sidx_eco1,exceptions,12
+laoag_sidx_eco1,hold_slack_ns,0.0073
+laoag_sidx_eco1,lane_throughput_gdesc_per_s,1.45012
+laoag_sidx_eco1,max_delays_ns,0.6896
+laoag_sidx_eco1,period_ns,0.6896
+laoag_sidx_eco1,power_mw,123.045
+laoag_sidx_eco1,setup_slack_ns,0.025606
+laoag_sidx_eco1,synth_cells,64267
+laoag_sidx_eco1,throughput_gdesc_per_s,5.80046
+laoag_sidx_eco1,timed_endpoints,101716
+laoag_sidx_eco1,wire_length_um,1.36669e+06
