@@ -260,10 +260,10 @@ those figures are estimates.
      - not run
      - 81 cells added
    * - ``eco1.rst``, ECO 1 trial 10, cut gates at their cell
-     - ECO, sign-off slack
+     - ECO, part of a sign-off run, stopped
      - +24.1
      - 0
-     - +7.4
+     - not read
      - 0
      - not run
      - 78 cells added; 13 ports met logic unbuffered
