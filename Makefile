@@ -130,7 +130,7 @@ ECO1_NETLIST = $(ECO1_DIR)/synth/$(TOP).v
 ECO1_LAYOUT_DIR = $(ECO1_DIR)/layout
 ECO1_VIEWS_DIR = $(ECO1_DIR)/views
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-views eco1-equiv eco1-equiv-old eco1-checks eco1-signoff
+.PHONY: eco1-src eco1-synth eco1-layout eco1-views eco1-timing eco1-equiv eco1-equiv-old eco1-checks eco1-signoff
 
 eco1-src: $(ECO1_SRC)/applied.sha256
 eco1-synth: $(ECO1_NETLIST)
@@ -168,6 +168,19 @@ $(ECO1_LAYOUT_DIR)/gds.sha256: $(ECO1_LAYOUT_DIR)/final.odb flow/gds FORCE
 
 $(ECO1_LAYOUT_DIR)/final.gds: $(ECO1_LAYOUT_DIR)/gds.sha256
 	GDS_DEF=$(ECO1_LAYOUT_DIR)/final.def GDS_OUT=$@ $(STREAM) flow/gds > $(ECO1_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO1_LAYOUT_DIR)/gds.log; exit 1)
+
+# Timing of the 1.2 layout and of the ECO layout in both modes at SS, TT and FF, one session each,
+# with the worst slack through the added cells
+ECO1_TIMING = $(ECO1_DIR)/timing.txt
+
+eco1-timing: $(ECO1_LAYOUT_DIR)/final.odb
+	rm -f $(ECO1_TIMING)
+	for layout in $(LAYOUT_DIR) $(ECO1_LAYOUT_DIR); do for mode in func shift; do for corner in SS TT FF; do \
+	  TIMING_LAYOUT=$$layout TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$(ECO1_TIMING) \
+	    $(LAYOUT) flow/eco1_timing.tcl > $$layout/timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $$layout/timing_$${mode}_$$corner.log; exit 1; }; \
+	done; done; done
+	cat $(ECO1_TIMING)
 
 # Proof of the ECO netlist against the patched RTL, and its difference from the 1.2 RTL
 ECO1_EQUIV = EQUIV_NETLIST=$(ECO1_LAYOUT_DIR)/final.v NETLIST=$(ECO1_NETLIST)
@@ -293,7 +306,7 @@ signoff:
 eco1-signoff:
 	$(MAKE) eco1-src eco1-synth eco1-layout eco1-views
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco1
-	$(MAKE) eco1-checks eco1-equiv eco1-equiv-old eco1-cross eco1-cross-bad
+	$(MAKE) eco1-timing eco1-checks eco1-equiv eco1-equiv-old eco1-cross eco1-cross-bad
 
 # Hand-off views
 # The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and
