@@ -195,19 +195,16 @@ shift  FF      +4,359.5 /        +7.4 / +7.3
 session each, with the flow's timer on each layout's own extraction, and
 gives the worst slack through the added cells (ps):
 
-=====  ======  ==============  ==============  ==========================
-Mode   Corner  Setup 1.2/1.3   Hold 1.2/1.3    Added cells, setup / hold
-=====  ======  ==============  ==============  ==========================
-func   SS      +14.4 / +12.4   +18.0 / +24.0   +13.8 / +91.3
-func   TT      +110.8 / +110.7 +16.0 / +16.0   +210.2 / +62.1
-func   FF      +157.6 / +157.6 +9.2 / +9.2     +315.5 / +45.4
-shift  SS      +3,653.6 /      +18.0 / +24.0   +3,568.0 / +94.8
-               +3,568.0
-shift  TT      +4,094.9 /      +16.0 / +16.0   +4,041.9 / +64.8
-               +4,041.9
-shift  FF      +4,345.9 /      +9.2 / +9.2     +4,314.5 / +46.0
-               +4,314.5
-=====  ======  ==============  ==============  ==========================
+=====  ======  =====================  ===============  ==========================
+Mode   Corner  Setup 1.2 / 1.3        Hold 1.2 / 1.3   Added cells, setup / hold
+=====  ======  =====================  ===============  ==========================
+func   SS      +14.4 / +12.4          +18.0 / +24.0    +13.8 / +91.3
+func   TT      +110.8 / +110.7        +16.0 / +16.0    +210.2 / +62.1
+func   FF      +157.6 / +157.6        +9.2 / +9.2      +315.5 / +45.4
+shift  SS      +3,653.6 / +3,568.0    +18.0 / +24.0    +3,568.0 / +94.8
+shift  TT      +4,094.9 / +4,041.9    +16.0 / +16.0    +4,041.9 / +64.8
+shift  FF      +4,345.9 / +4,314.5    +9.2 / +9.2      +4,314.5 / +46.0
+=====  ======  =====================  ===============  ==========================
 
 TNS is 0 in every mode and corner. The worst path at SS in func now runs
 through an added cell: ``g_lane[3].u_req.lret_second_select[5]`` to
