@@ -275,6 +275,27 @@ four-state reset check on the ECO netlist, the SLVT share and the scan shift
 through all 48 chains. The 1.3 LEF and pin order equal 1.2's but for their
 header line, and the views read back 21 of 21.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` from a fresh clone of
+commit 7bd18e5, which holds the record, beside the locked limits and with
+``build/`` linked to an empty folder, rebuilt every stage of 1.2, signed it
+off, then built the patched copy, the reference, the ECO and the 1.3 views
+and signed them off, in 101 minutes::
+
+   SIGNOFF PASS laoag_sidx: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS laoag_sidx_eco1: 31 passed; not applicable: antenna, levels, faults
+
+The own checks that it runs then passed on both layouts, with the ECO's
+timing table above, the cross runs and both equivalence runs as on the
+development build. Its 1.2 final DEF equals release 1.2's byte for byte, and
+its reference netlist and ECO DEF equal the development build's, so the
+record taken there holds for the clean rebuild. No plain clean rebuild was
+run apart from the release run: the record rows of ``laoag_sidx_eco1`` were
+renewed from the development build's whole sign-off, and the release run is
+the first clean rebuild of the ECO.
+
 Not checked
 -----------
 

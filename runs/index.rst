@@ -275,3 +275,11 @@ those figures are estimates.
      - 0
      - 0 markers
      - cells 14,695 um\ :sup:`2`, 78 cells added, 261 nets routed again
+   * - ``eco1.rst``, release 1.3, commit 7bd18e5
+     - whole sign-off of both configurations, release bars
+     - +25.6
+     - 0
+     - +7.3
+     - 0
+     - 0 markers
+     - cells 14,695 um\ :sup:`2`, 78 cells added, 261 nets routed again

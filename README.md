@@ -6,13 +6,13 @@ Laoag-SIDX is the SR-MPLS binding-SID and adjacency-SID expander of one router i
 
 The picture is drawn by `make picture` fro## Release
 
-**Release 1.3** (ECO 1 on release 1.2) is signed off on the development build, and its release run from a fresh clone is open: `make signoff SIGNOFF_FLAGS=--release` on a clone of the commit that holds its record (21c31db or later) has not yet ended. On the development build, whose 1.2 layout is release 1.2's, the ECO's whole sign-off ended `SIGNOFF PASS laoag_sidx_eco1: 30 passed; not applicable: antenna, levels, faults, record` with `--record`, and the ECO's own checks passed (runs/eco1.rst). The RTL, model, bench, constraints and flow of 1.2 are unchanged, so make still rebuilds the 1.2 database; the change is three patches in eco/eco1/ that make applies to a copy under build/eco1/src, and the script flow/eco1.tcl, which edits a copy of the 1.2 final database. It added 78 combinational cells in free sites, moved, removed and resized no start cell, and routed 261 nets again, within the goals of 112 cells and 458 nets that were set from the resynthesized reference. The committed 1.3 views are views/laoag_sidx_eco1.lef and views/laoag_sidx_eco1_pins.csv, which equal 1.2's but for their header line.
+**Release 1.3** (ECO 1 on release 1.2) is commit 7bd18e5. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it, with every stage, the ECO and every view rebuilt into an empty folder, ended `SIGNOFF PASS laoag_sidx: 30 passed; not applicable: frozen, antenna, levels, faults` and `SIGNOFF PASS laoag_sidx_eco1: 31 passed; not applicable: antenna, levels, faults` in 101 minutes, and the project's own checks that it runs on both layouts then passed (runs/eco1.rst). Its 1.2 final DEF equals release 1.2's byte for byte, and its ECO DEF equals the development build's. The RTL, model, bench, constraints and flow of 1.2 are unchanged, so make still rebuilds the 1.2 database; the change is three patches in eco/eco1/ that make applies to a copy under build/eco1/src, and the script flow/eco1.tcl, which edits a copy of the 1.2 final database. It added 78 combinational cells in free sites, moved, removed and resized no start cell, and routed 261 nets again, within the goals of 112 cells and 458 nets that were set from the resynthesized reference. The committed 1.3 views are views/laoag_sidx_eco1.lef and views/laoag_sidx_eco1_pins.csv, which equal 1.2's but for their header line.
 
 Release 1.2 is commit 1a39320 (runs/release_1_2.rst), release 1.1 is commit 58add71 (runs/release_1_1.rst) and release 1.0 is commit c1bba62 (runs/release_1_0.rst). Each rebuilds from a clone of its commit with the same command: `git clone` this repository, `git checkout` the commit, link `build/` to an empty folder, and run `make signoff SIGNOFF_FLAGS=--release`. On the current commit, `make signoff` builds and signs off 1.2 first and then 1.3.
 
 ## Targets and results
 
-Figures of release 1.3 come from the sign-off of `laoag_sidx_eco1` on the development build (commit cbb8421, record commit 21c31db) and from the project's own checks on that layout (runs/eco1.rst); release 1.2's, for comparison, from its release run (runs/release_1_2.rst). SRAM timing, IR drop and power rest on typical-only SRAM views and are estimates.
+Figures of release 1.3 come from the sign-off of `laoag_sidx_eco1` on the development build (commit cbb8421, record commit 21c31db), whose ECO DEF the release run of commit 7bd18e5 rebuilt byte for byte, and from the project's own checks on that layout (runs/eco1.rst); release 1.2's, for comparison, from its release run (runs/release_1_2.rst). SRAM timing, IR drop and power rest on typical-only SRAM views and are estimates.
 
 | Target (specification) | Limit | Release 1.3 | Release 1.2 |
 |---|---|---|---|
@@ -39,7 +39,7 @@ Figures of release 1.3 come from the sign-off of `laoag_sidx_eco1` on the develo
 
 ## Status
 
-**Release 1.3 signed off on the development build; its release run from a fresh clone is open.** Closed for 1.3: the three patches and the patched copy, the reference netlist, the ECO script with its cut points found from the registers and by value, the sign-off configuration with `[frozen]` on the 1.2 layout and the ECO's goals, the equivalence of the ECO netlist with the reference (sign-off) and with the patched RTL (`make eco1-equiv`), its difference from the 1.2 RTL (`make eco1-equiv-old`), both cross runs of the bench patch (`make eco1-cross`, with `make eco1-cross-bad`), the 1.3 views with their read-back, and the own checks on the ECO layout (target check, routed database, clock tree, four-state reset, SLVT share, scan shift). Everything closed for 1.2 stays closed, and signoff/pending is empty. CI (`.ci/run` on a fresh clone of commit 48fcfcf, empty HOME, env -i) passed in 39.1 minutes while a sign-off run shared the machine.
+**Release 1.3, signed off.** Closed for 1.3: the three patches and the patched copy, the reference netlist, the ECO script with its cut points found from the registers and by value, the sign-off configuration with `[frozen]` on the 1.2 layout and the ECO's goals, the equivalence of the ECO netlist with the reference (sign-off) and with the patched RTL (`make eco1-equiv`), its difference from the 1.2 RTL (`make eco1-equiv-old`), both cross runs of the bench patch (`make eco1-cross`, with `make eco1-cross-bad`), the 1.3 views with their read-back, and the own checks on the ECO layout (target check, routed database, clock tree, four-state reset, SLVT share, scan shift). Everything closed for 1.2 stays closed, and signoff/pending is empty. CI (`.ci/run` on a fresh clone of commit 48fcfcf, empty HOME, env -i) passed in 39.1 minutes while a sign-off run shared the machine.
 
 CI runs the 1.2 checks as before and adds, for 1.3, the patched bench (`--only lock,design,bench` of `laoag_sidx_eco1`), the ECO on its own routed database, its routed-database check in both modes and its equivalence proof. It leaves to `make signoff`: the whole sign-off of both configurations, coverage and mutants of the patched copy, the 1.3 views, the ECO's other own checks, `make eco1-equiv-old` and both cross runs.
 
@@ -61,4 +61,4 @@ py on a leaf cell is found (tools/README.rst).
 
 ## Use
 
-Required tools: the installed `signoff` command, which is the project's sign-off, and the tools listed in tools/README.rst. The test command, which .ci/run runs, is `make ci`: the functional sign-off checks, the flow at full size through the ECO stage, an early sign-off on the placed DEF, and the project's own checks, each with its failing case. `make signoff` rebuilds every stage to GDS, writes and reads back the hand-off views, runs the whole sign-off and then the own checks (`SIGNOFF_FLAGS=--release` applies the release bars). `make views` writes the views alone (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin order, macro placement script); the LEF and the pin order are also committed under views/. `make eco-size-up` runs the size-up ECO on a copy of the final database. `make hold-buffers` counts the hold buffers of the tree stage and of the final layout by the pin that they drive and by unit, and reads the clock arrivals at both ends of every scan hop. `make slot-gates` runs the bench on copies of the RTL with a slot or MERGE1 clock gate held open or shut, and `make context-equiv` proves the context buffer equal to release 1.0's on Yosys and SBY; both are part of `make ci` and `make signoff`. For release 1.3, `make eco1-src` applies the patches in eco/eco1/ to a copy under build/eco1/src, `make eco1-synth` synthesizes it as the reference, `make eco1-layout` runs the ECO on a copy of the 1.2 final database into build/eco1/layout, `make eco1-views` writes its views into build/eco1/views, `make eco1-checks`, `eco1-equiv`, `eco1-equiv-old`, `eco1-cross` and `eco1-cross-bad` run its own checks, and `make eco1-signoff` does all of that with the sign-off of `laoag_sidx_eco1` on a built 1.2 database. Make `build/` a link to a scratch folder before the first run, and keep `THREADS` the same for every call in one build folder, since the stages' stamps hold it.
+Required tools: the installed `signoff` command, which is the project's sign-off, and the tools listed in tools/README.rst. The test command, which .ci/run runs, is `make ci`: the functional sign-off checks, the flow at full size through the ECO stage, an early sign-off on the placed DEF, and the project's own checks, each with its failing case. `make signoff` rebuilds every stage to GDS, writes and reads back the hand-off views, runs the whole sign-off and then the own checks (`SIGNOFF_FLAGS=--release` applies the release bars). `make views` writes the views alone (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin order, macro placement script); the LEF and the pin order are also committed under views/. `make eco-size-up` runs the size-up ECO on a copy of the final database. `make hold-buffers` counts the hold buffers of the tree stage and of the final layout by the pin that they drive and by unit, and reads the clock arrivals at both ends of every scan hop. `make slot-gates` runs the bench on copies of the RTL with a slot or MERGE1 clock gate held open or shut, and `make context-equiv` proves the context buffer equal to release 1.0's on Yosys and SBY; both are part of `make ci` and `make signoff`. For release 1.3, `make eco1-src` applies the patches in eco/eco1/ to a copy under build/eco1/src, `make eco1-synth` synthesizes it as the reference, `make eco1-layout` runs the ECO on a copy of the 1.2 final database into build/eco1/layout, `make eco1-views` writes its views into build/eco1/views, `make eco1-timing` times both layouts in both modes at SS, TT and FF, `make eco1-checks`, `eco1-equiv`, `eco1-equiv-old`, `eco1-cross` and `eco1-cross-bad` run its own checks, and `make eco1-signoff` does all of that with the sign-off of `laoag_sidx_eco1` on a built 1.2 database. Make `build/` a link to a scratch folder before the first run, and keep `THREADS` the same for every call in one build folder, since the stages' stamps hold it.
