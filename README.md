@@ -39,7 +39,7 @@ Figures of release 1.3 come from the sign-off of `laoag_sidx_eco1` on the develo
 
 ## Status
 
-**Release 1.3, signed off.** Closed for 1.3: the three patches and the patched copy, the reference netlist, the ECO script with its cut points found from the registers and by value, the sign-off configuration with `[frozen]` on the 1.2 layout and the ECO's goals, the equivalence of the ECO netlist with the reference (sign-off) and with the patched RTL (`make eco1-equiv`), its difference from the 1.2 RTL (`make eco1-equiv-old`), both cross runs of the bench patch (`make eco1-cross`, with `make eco1-cross-bad`), the 1.3 views with their read-back, and the own checks on the ECO layout (target check, routed database, clock tree, four-state reset, SLVT share, scan shift). Everything closed for 1.2 stays closed, and signoff/pending is empty. CI (`.ci/run` on a fresh clone of commit 48fcfcf, empty HOME, env -i) passed in 39.1 minutes while a sign-off run shared the machine.
+**Release 1.3, signed off.** Closed for 1.3: the three patches and the patched copy, the reference netlist, the ECO script with its cut points found from the registers and by value, the sign-off configuration with `[frozen]` on the 1.2 layout and the ECO's goals, the equivalence of the ECO netlist with the reference (sign-off) and with the patched RTL (`make eco1-equiv`), its difference from the 1.2 RTL (`make eco1-equiv-old`), both cross runs of the bench patch (`make eco1-cross`, with `make eco1-cross-bad`), the 1.3 views with their read-back, and the own checks on the ECO layout (target check, routed database, clock tree, four-state reset, SLVT share, scan shift). Everything closed for 1.2 stays closed, and signoff/pending is empty. CI (`.ci/run` on a fresh clone of commit 05ccd51, empty HOME, env -i) passed in 33.7 minutes, about 3 minutes over the 30 aimed at because of the ECO steps; an earlier CI run on commit 48fcfcf passed in 39.1 minutes while a sign-off run shared the machine.
 
 CI runs the 1.2 checks as before and adds, for 1.3, the patched bench (`--only lock,design,bench` of `laoag_sidx_eco1`), the ECO on its own routed database, its routed-database check in both modes and its equivalence proof. It leaves to `make signoff`: the whole sign-off of both configurations, coverage and mutants of the patched copy, the 1.3 views, the ECO's other own checks, `make eco1-equiv-old` and both cross runs.
 
