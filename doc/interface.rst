@@ -207,27 +207,66 @@ complete at edge ``a + k + 1`` at the earliest.
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Descriptor, without contention
+   * - Descriptor
      - Latency
      - Bound
-   * - Reads at most one entry (PASS, ADJACENCY, a one-entry BINDING, or
-       INVALID found without a second read)
+   * - Reads no table (PASS, or INVALID by ``lse_count`` 5 to 7), with its
+       lane empty
+     - 3
+     - 10
+   * - Reads no table, behind an older descriptor of its lane that is handed
+       over at edge ``t``
+     - ``max(3, t - a)``
+     - none
+   * - Reads one entry (ADJACENCY, a one-entry BINDING, or INVALID found
+       without a second read), without contention
      - 7
      - 10
    * - Reads a second entry (BINDING or CONTINUE from two entries, or
-       INVALID found on the second entry)
+       INVALID found on the second entry), without contention
      - 11
      - 4 more than one entry
-   * - INVALID on the first entry while that entry has a next pointer
+   * - INVALID on the first entry while that entry has a next pointer,
+       without contention
      - 7 or 11
      - 11
 
+A descriptor reads no table when its ``lse_count`` is 0 (PASS) or 5 to 7
+(INVALID), or when its active label is below 16 or in neither range (PASS).
+Such a descriptor is complete once it has taken its context slot, so it
+waits only for the older descriptors of its lane. Its ``hdr_valid`` is first
+1 after edge ``a + 3``, or after edge ``t`` if the lane hands over the
+descriptor accepted just before it at an edge ``t`` later than ``a + 3``. This
+holds whatever ``hdr_ready`` does and whatever kind the older descriptor
+is. The lane is empty when no older descriptor is handed over after edge
+``a + 3``.
+
+For example, with no bank contention and ``hdr_ready`` at 1 unless stated
+otherwise:
+
+* PASS descriptor P accepted at edge 0 into an empty lane shows ``hdr_valid``
+  after edge 3 (latency 3). With ``hdr_ready`` at 1 it is handed over at
+  edge 4. With ``hdr_ready`` at 0 until edge 9 and 1 from edge 10 on, it is
+  still first valid after edge 3 and is handed over at edge 10.
+* PASS descriptors P, Q and R accepted at edges 0, 1 and 2 show
+  ``hdr_valid`` after edges 3, 4 and 5 (latency 3 each), so back-to-back
+  descriptors that read no table leave one per cycle.
+* A one-entry descriptor A accepted at edge 0 is handed over at edge 8. A
+  PASS descriptor accepted at edge 1 follows after edge 8 (latency 7), one
+  accepted at edge 4 after edge 8 (latency 4), and one accepted at edge 5
+  or later has latency 3.
+* A two-entry descriptor C accepted at edge 0 is handed over at edge 12. A
+  PASS descriptor accepted at edge 1 follows after edge 12 (latency 11).
+* With ``hdr_ready`` at 0 until edge 9 and 1 from edge 10 on, P accepted at
+  edge 0 is handed over at edge 10, and Q accepted at edge 1 shows
+  ``hdr_valid`` after edge 10 (latency 9).
+
 The second entry adds exactly 4 cycles on each lane and for each bank. A
-descriptor is without contention when each of its bank requests wins at its
-first offer, no older descriptor of its lane still has its output untaken
-after edge ``a + 7``, and ``hdr_ready`` of its lane is 1 from edge ``a + 7``
-on. A descriptor that waits behind an older chain of its lane counts as
-contended, and so does one behind an output stall.
+descriptor that reads the table is without contention when each of its bank
+requests wins at its first offer, no older descriptor of its lane still has
+its output untaken after edge ``a + 7``, and ``hdr_ready`` of its lane is 1
+from edge ``a + 7`` on. A descriptor that waits behind an older chain of its
+lane counts as contended, and so does one behind an output stall.
 
 Throughput follows from the lane rules:
 
@@ -666,6 +705,17 @@ chains differ in length by one flop at most. All clock gates are open, the
 APB registers shift on ``clk``, and both reset pins act directly on the
 logic. In func ``scan_en`` and ``scan_mode`` are 0, and ``scan_in`` is
 ignored.
+
+
+Changes from release 1.3
+========================
+
+Release 1.3.1 changes no hardware. The documents of releases 1.2 and 1.3
+gave a latency of 7 cycles for every descriptor that reads at most one
+entry, PASS included, and said that every descriptor takes the path of a
+table read. A descriptor that reads no table has always left after 3 cycles
+in an empty lane, and otherwise right after the older descriptor of its lane
+is handed over. The latency table above now gives that.
 
 
 Changes from release 1.2

@@ -465,9 +465,12 @@ Edges are counted from the edge that accepts the descriptor (edge 0).
      - Second half of the merge, into the output buffer. ``hdr_valid`` is
        high after this edge.
 
-All descriptors take this path, including PASS and early INVALID results
-that read no bank, which keeps each lane in order at a fixed delay. Bank
-access, from REQ to LRET, is 4 cycles for each bank, the farthest included.
+Bank access, from REQ to LRET, is 4 cycles for each bank, the farthest
+included. A descriptor that reads no table (PASS, and INVALID by
+``lse_count``) is complete when it takes its context slot at edge 1. It is
+taken into MERGE1 at edge 2 and reaches OUT at edge 3 when its lane is
+empty, and otherwise follows the older descriptors of its lane in order,
+because the push unit takes only the oldest slot.
 
 A second entry goes round the chain loop LRET, BADDR, macro, BRD, LRET,
 which is fixed at 4 cycles (edges 5 to 9). The returned next pointer goes
@@ -1170,6 +1173,15 @@ therefore show 4.000 descriptors per cycle with practically no lost slot.
 Under uniformly random banks a cycle model gives about 3.63 descriptors per
 cycle (5.26 G/s). That figure is reported and has no target.
 
+A descriptor that reads no table takes 3 cycles in an empty lane. Behind an
+older descriptor of its lane it leaves after edge ``max(a + 3, t)``, where
+``a`` is its accepting edge and ``t`` the edge at which the older one is
+handed over, so it never overtakes. The interface specification (section
+Latency and throughput) gives the cases with examples. Releases 1.2 and 1.3
+stated 7 cycles for such a descriptor, and release 1.3.1 corrects the
+documents and adds the checks to the testbench, with the hardware
+unchanged.
+
 
 Verification
 ============
@@ -1285,7 +1297,7 @@ label below 16 is in neither range (see Classification), a continuing second
 entry whose binding label is below 16 gives INVALID and counts in the
 INVALID counter (see Invalid cases), and ID.version reads 2, so that ID
 reads 0x51D0_0200 + ``LANES``. Everything else is release 1.2's: the ranges
-and the index arithmetic, the latencies of 7 and 11 cycles, the bank access
+and the index arithmetic, the latencies, the bank access
 of 4 cycles, throughput, counters, ports, registers, reset behaviour, the
 outline, the pins and their order, and the LEF abstract.
 
