@@ -1,10 +1,4 @@
-# ECO 1 on a copy of the release 1.2 final database: reserved labels and ID version 2
-#
-# The change is combinational and cuts in where the RTL patch does: the binding and adjacency
-# allocations of each lane, the second entry's invalid term of each lane, and bits 8 and 9 of the
-# APB read data. Every hook is found from the registers, whose names the layout keeps. New cells
-# go into free sites next to their logic, no start cell moves, and only the nets that the edit
-# touches are routed again.
+# ECO 1 on a copy of the release 1.2 final database
 
 set start $::env(ECO1_START)
 set start_dir [file dirname $start]
