@@ -46,10 +46,12 @@ layout: eco gds
 # A stage runs again when the contents of its inputs or its settings change, not their dates.
 # Each stamp holds the sha256 of every input and a line of settings, and is rewritten only
 # when that text changes, so its date moves only then.
+# The new text goes to a file of the shell's own, since CI evaluates one stamp in several makes
+# at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # Synthesis
@@ -271,21 +273,58 @@ context-equiv:
 	CONTEXT_EQUIV_BUILD=$(BUILD)/context_equiv tests/cases/context_equiv/run.sh
 
 # CI: each step fails the target
+# The branches run side by side, each into a log of its own that is printed when the branch ends,
+# with the time of each step. The layout keeps THREADS, which its stamps hold, and every other
+# step takes a pinned share of the 15 cores. The layout's checks start once the ECO stage is built.
+CI_LOGS = $(BUILD)/ci
+CI_CORES = 6
+CI_BRANCHES = function gates layout early checks equiv eco1
+ci_step = echo "ci: $(1)"; start=$$(date +%s); $(2) || exit 1; echo "ci: $(1) took $$(($$(date +%s) - start)) s"
+
+.PHONY: $(addprefix ci-,$(CI_BRANCHES)) $(addprefix ci-steps-,$(CI_BRANCHES))
+
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function
-	$(MAKE) slot-gates context-equiv
-	$(MAKE) eco
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/detail.def --out $(SIGNOFF_DIR)/ci_early
-	$(MAKE) check-targets check-targets-fails
-	$(MAKE) xcheck-rtl xcheck-netlist xcheck-bad slvt slvt-bad
-	$(MAKE) check-routed check-clock-tree check-clock-tree-fails
-	$(MAKE) scan-shift scan-shift-bad
-	$(MAKE) equiv equiv-bad
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	$(MAKE) eco1-src
-	$(SIGNOFF) run signoff/$(TOP)_eco1.toml --only lock,design,bench --out $(SIGNOFF_DIR)/ci_eco1_function
-	$(MAKE) eco1-layout
-	$(MAKE) check-routed LAYOUT_DIR=$(ECO1_LAYOUT_DIR) CHECKED_LAYOUT=
-	$(MAKE) eco1-equiv
+	$(MAKE) -j $(words $(CI_BRANCHES)) $(addprefix ci-,$(CI_BRANCHES))
+	@cat $(CI_LOGS)/times.txt
+
+ci-early ci-checks ci-equiv ci-eco1: ci-layout
+
+$(addprefix ci-,$(CI_BRANCHES)):
+	@start=$$(date +%s); $(MAKE) -j1 --no-print-directory ci-steps-$(@:ci-%=%) > $(CI_LOGS)/$(@:ci-%=%).log 2>&1; \
+	status=$$?; line="ci: branch $(@:ci-%=%) ended with exit $$status after $$(($$(date +%s) - start)) s"; \
+	flock $(CI_LOGS)/print -c "cat $(CI_LOGS)/$(@:ci-%=%).log; echo '$$line'"; \
+	grep -h "^ci: .* took" $(CI_LOGS)/$(@:ci-%=%).log >> $(CI_LOGS)/times.txt; echo "$$line" >> $(CI_LOGS)/times.txt; \
+	exit $$status
+
+ci-steps-function:
+	@$(call ci_step,function of laoag_sidx,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function)
+	@$(call ci_step,function of laoag_sidx_eco1,$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(CI_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_eco1_function)
+
+ci-steps-gates:
+	@$(call ci_step,slot gates,$(MAKE) slot-gates)
+	@$(call ci_step,context buffer proof,$(MAKE) context-equiv)
+
+ci-steps-layout:
+	@$(call ci_step,synthesis and layout through the ECO stage,$(MAKE) eco)
+
+ci-steps-early:
+	@$(call ci_step,early sign-off,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 2 --early $(LAYOUT_DIR)/detail.def --out $(SIGNOFF_DIR)/ci_early)
+
+ci-steps-checks:
+	@$(call ci_step,target check,$(MAKE) check-targets check-targets-fails)
+	@$(call ci_step,four-state reset and SLVT share,$(MAKE) xcheck-rtl xcheck-netlist xcheck-bad slvt slvt-bad)
+	@$(call ci_step,routed database and clock tree,$(MAKE) check-routed check-clock-tree check-clock-tree-fails)
+	@$(call ci_step,scan shift,$(MAKE) scan-shift scan-shift-bad)
+
+ci-steps-equiv:
+	@$(call ci_step,equivalence,$(MAKE) equiv equiv-bad EQUIV_THREADS=4)
+
+ci-steps-eco1:
+	@$(call ci_step,ECO layout,$(MAKE) eco1-layout)
+	@$(call ci_step,routed ECO database,$(MAKE) check-routed LAYOUT_DIR=$(ECO1_LAYOUT_DIR) CHECKED_LAYOUT=)
+	@$(call ci_step,ECO equivalence,$(MAKE) eco1-equiv EQUIV_THREADS=4)
 
 # The whole sign-off, from every stage to GDS
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
