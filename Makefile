@@ -132,7 +132,7 @@ ECO1_NETLIST = $(ECO1_DIR)/synth/$(TOP).v
 ECO1_LAYOUT_DIR = $(ECO1_DIR)/layout
 ECO1_VIEWS_DIR = $(ECO1_DIR)/views
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-views eco1-timing eco1-equiv eco1-equiv-old eco1-checks eco1-signoff
+.PHONY: eco1-src eco1-synth eco1-layout eco1-picture eco1-views eco1-timing eco1-equiv eco1-equiv-old eco1-checks eco1-signoff
 
 eco1-src: $(ECO1_SRC)/applied.sha256
 eco1-synth: $(ECO1_NETLIST)
@@ -192,6 +192,12 @@ eco1-equiv: $(ECO1_LAYOUT_DIR)/final.odb $(ECO1_NETLIST)
 
 eco1-equiv-old: $(ECO1_LAYOUT_DIR)/final.odb
 	$(MAKE) equiv-differs $(ECO1_EQUIV) EQUIV_BUILD=$(ECO1_DIR)/equiv_old
+
+# Picture of the ECO layout for the README, with the added cells ringed
+eco1-picture: $(ECO1_LAYOUT_DIR)/final.gds
+	PICTURE_DEF=$(ECO1_LAYOUT_DIR)/final.def PICTURE_PNG=$(ECO1_LAYOUT_DIR)/layout.png PICTURE_VIEW=units PICTURE_MARK=eco1_ \
+	  $(STREAM) flow/picture > $(ECO1_LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(ECO1_LAYOUT_DIR)/picture.log; exit 1)
+	@tail -2 $(ECO1_LAYOUT_DIR)/picture.log
 
 # Views of release 1.3, from the ECO database into their own folder
 eco1-views: $(ECO1_LAYOUT_DIR)/final.gds
