@@ -285,6 +285,8 @@ context-equiv:
 CI_LOGS = $(BUILD)/ci
 CI_CORES = 6
 CI_BRANCHES = function gates layout early checks equiv eco1
+CI_FUNCTION = lock,design,bench,coverage,mutants
+CI_ECO1_FUNCTION = lock,design,bench
 ci_step = echo "ci: $(1)"; start=$$(date +%s); $(2) || exit 1; echo "ci: $(1) took $$(($$(date +%s) - start)) s"
 
 .PHONY: $(addprefix ci-,$(CI_BRANCHES)) $(addprefix ci-steps-,$(CI_BRANCHES))
@@ -305,8 +307,8 @@ $(addprefix ci-,$(CI_BRANCHES)):
 	exit $$status
 
 ci-steps-function:
-	@$(call ci_step,function of laoag_sidx,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci_function)
-	@$(call ci_step,function of laoag_sidx_eco1,$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(CI_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/ci_eco1_function)
+	@$(call ci_step,function of laoag_sidx,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_FUNCTION) --out $(SIGNOFF_DIR)/ci_function)
+	@$(call ci_step,function of laoag_sidx_eco1,$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(CI_CORES) --only $(CI_ECO1_FUNCTION) --out $(SIGNOFF_DIR)/ci_eco1_function)
 
 ci-steps-gates:
 	@$(call ci_step,slot gates,$(MAKE) slot-gates)
