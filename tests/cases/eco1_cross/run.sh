@@ -182,6 +182,20 @@ for name in "overlap 3" "overlap 8" "overlap 15" "reserved only 0" "reserved onl
   "packet under binding label 15" "packet whose second pass continues under 14" "ID" "INVALID counter"; do
   must_fail_b+=("test=invalid,seed=1	^reserved case $name: ")
 done
+# A label below 16 inside a range reads an entry on this RTL, so it leaves after 7 cycles where the
+# no-table latency is lower. Right behind an older descriptor the two give the same figure, and those
+# cases pass.
+for lane in $(seq 0 3); do
+  for range in local global; do
+    for name in "empty lane, PASS by an active label below 16" "behind a one-entry descriptor at distance "{2..6} \
+      "behind a two-entry descriptor at distance "{8,9} "back to back"; do
+      must_fail_b+=("test=latency,seed=1	^no-table latency on lane $lane, $name, $range range from label 0: ")
+    done
+  done
+  for name in "hdr_ready 0 up to edge 9" "hdr_ready 0 up to edge 4, older handed over before a \+ 3"; do
+    must_fail_b+=("test=stalls,seed=1	^no-table latency on lane $lane, $name, local range from label 0: ")
+  done
+done
 
 # What the failures above bring with them: the scoreboard rejects the outputs of the changed cases
 # (active labels below 16, chain heads 20 and 21, the second pass at 17), which then count as never
@@ -191,6 +205,10 @@ may_fail_b=(
   "test=invalid,seed=1	^invalid EMITTED: core register 17 reads [0-9a-f]+, expected [0-9a-f]+$"
   "test=invalid,seed=1	^lane [0-9] output mismatch for descriptor [0-9a-f]{40}(0000[0-9a-f]|0001[145])[0-9a-f]{3} accepted at cycle [0-9]+$"
   "test=invalid,seed=1	^reserved (EMITTED|CONTINUED|INVALID): core register 1[789] reads [0-9a-f]+, expected [0-9a-f]+$"
+  "test=latency,seed=1	^lane [0-9] output mismatch for descriptor [0-9a-f]{40}0000[0-9a-f]{4} accepted at cycle [0-9]+$"
+  "test=latency,seed=1	^latency EMITTED: core register 17 reads [0-9a-f]+, expected [0-9a-f]+$"
+  "test=stalls,seed=1	^lane [0-9] output mismatch for descriptor [0-9a-f]{40}0000[0-9a-f]{4} accepted at cycle [0-9]+$"
+  "test=stalls,seed=1	^stalls EMITTED: core register 17 reads [0-9a-f]+, expected [0-9a-f]+$"
 )
 
 direction_b() {
