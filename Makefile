@@ -313,6 +313,7 @@ ci-steps-function:
 ci-steps-gates:
 	@$(call ci_step,slot gates,$(MAKE) slot-gates)
 	@$(call ci_step,context buffer proof,$(MAKE) context-equiv)
+	@$(call ci_step,no-table latency on delayed copies,$(MAKE) latency-bad)
 
 ci-steps-layout:
 	@$(call ci_step,synthesis and layout through the ECO stage,$(MAKE) eco)
@@ -353,7 +354,7 @@ signoff:
 eco1-signoff:
 	$(MAKE) eco1-src eco1-synth eco1-layout eco1-views
 	$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco1
-	$(MAKE) eco1-timing eco1-checks eco1-equiv eco1-equiv-old eco1-cross eco1-cross-bad
+	$(MAKE) eco1-timing eco1-checks eco1-equiv eco1-equiv-old eco1-cross eco1-cross-bad latency-bad
 
 # Hand-off views
 # The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and
