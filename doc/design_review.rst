@@ -10,6 +10,8 @@ from the review of release 1.1, which put the context buffer's slot fields
 and the push unit's MERGE1 registers behind clock gates. Findings R22 to
 R26 came from the review of the plan for release 1.3, a functional ECO on
 the 1.2 layout that keeps the special-purpose labels out of the tables.
+Finding R27 came from writing the testbench patch of release 1.3, and
+release 1.3.1 fixes it in the specification.
 Each fix below is part of the specification, and each row names the
 testbench run or the layout run that covers it.
 
@@ -317,3 +319,15 @@ testbench run or the layout run that covers it.
        a label below 16 gives PASS only with ``lse_count`` 1 to 4.
      - the directed case ``lse_count`` 6 with active label 3 in
        ``test=invalid``
+   * - R27
+     - PASS descriptor P accepted at edge 0 into an empty lane shows
+       ``hdr_valid`` after edge 3, where the latency table of releases 1.2
+       and 1.3 gave 7 for every descriptor that reads at most one entry.
+       No bench checked it.
+     - Minor
+     - The hardware is kept, since order and the bounds hold. The
+       interface specification gives the latency of a descriptor that reads
+       no table exactly (3 in an empty lane, otherwise right after the older
+       descriptor of its lane), and the bench checks it on every lane.
+     - the no-table cases of ``test=latency`` and ``test=stalls`` in both
+       benches, ``make latency-bad``

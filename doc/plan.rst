@@ -1202,7 +1202,9 @@ order, and checks the valid/ready rules of both interfaces. Its runs are:
        the throughput figure and the activity for power.
    * - ``test=latency``
      - Single-entry and two-entry expansions without contention on each lane
-       and each bank.
+       and each bank, and on each lane the latency of descriptors that read
+       no table, alone, back to back and behind a one-entry or two-entry
+       descriptor at several distances.
    * - ``test=random``
      - Uniformly random banks, rate reported.
    * - ``test=chains``
@@ -1218,7 +1220,8 @@ order, and checks the valid/ready rules of both interfaces. Its runs are:
        special-purpose labels (see Release 1.3).
    * - ``test=stalls``
      - Output stalls, single-cycle ``hdr_ready`` pulses high and low, gaps
-       in ``lkp_valid``.
+       in ``lkp_valid``, and on each lane descriptors that read no table
+       while ``hdr_ready`` is held low.
    * - ``test=contention``
      - Lanes on one bank, table writes against lane reads, the continuation
        queue under a chain stream with table writes and other lanes on the
