@@ -633,10 +633,18 @@ counts in the INVALID counter, so software should store no such label.
 Everything else at the ports and registers is as in release 1.2 (interface
 specification, section Changes from release 1.2).
 
-Releases 1.2, 1.1 and 1.0 stay buildable. The 1.2 sources are unchanged,
+Release 1.3.1 hands over the layouts and views of release 1.3 unchanged.
+It corrects the latency that the interface specification gives for a
+descriptor that reads no table (PASS, and INVALID by ``lse_count``): 3
+cycles when its lane is empty, and otherwise right after the older
+descriptor of its lane is handed over, where releases 1.2 and 1.3 gave 7.
+The header editor sees the same order as before, and such descriptors may
+reach it earlier than the 1.3 documents said.
+
+Releases 1.3, 1.2, 1.1 and 1.0 stay buildable. The 1.2 sources are unchanged,
 so ``make`` still builds the 1.2 database and its views into
 ``build/views``, and 1.1 and 1.0 rebuild from their own commits (58add71
-and c1bba62).
+and c1bba62), and release 1.3 from commit 7bd18e5.
 
 Status
 ======

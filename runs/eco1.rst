@@ -245,7 +245,10 @@ reads, the label-0 case and every reserved case whose outcome differs, for
 example ``reserved case global 0: result 1 on lane 0, expected 0``. The
 cases that behave alike in both releases (label 16, the ``lse_count``
 cases, binding label 16) pass there. ``make eco1-cross-bad`` sees direction
-A fail on the 1.2 RTL, where nothing changed.
+A fail on the 1.2 RTL, where nothing changed. Release 1.3.1 added the
+no-table latency checks to both benches, and direction B then fails at 133
+new and changed checks with 773 lines in 5 of 12 runs, direction A as
+before (see the record of release 1.3.1).
 
 The patched bench passes all twelve runs with 1.2's counts: 4.000 and 3.641
 descriptors per cycle, 7 cycles of block latency and 4 of bank access; the
