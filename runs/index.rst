@@ -283,3 +283,11 @@ those figures are estimates.
      - 0
      - 0 markers
      - cells 14,695 um\ :sup:`2`, 78 cells added, 261 nets routed again
+   * - ``release_1_3_1.rst``, release 1.3.1, commit 3b8ce90
+     - whole sign-off of both configurations, release bars
+     - +25.6
+     - 0
+     - +7.3
+     - 0
+     - 0 markers
+     - layouts of release 1.3, byte for byte
