@@ -123,25 +123,29 @@ now runs seven branches side by side, each into a log of its own, with the
 layout's checks started once the ECO stage is built. The layout keeps its 8
 threads, the function runs take 6 cores each, the early sign-off 2, and
 the equivalence runs 4. The times below are from file dates of the build
-folder of the 05ccd51 run and from the step lines of the run on 182292d,
-which shared the machine with a bench run of 4 cores:
+folder of the 05ccd51 run, and from the step lines of the runs on 182292d,
+which shared the machine with a bench run of 4 cores, and on 2444539, the
+README commit after the release, which had the machine to itself:
 
-===============================================  =============  =============
-Step                                             05ccd51        182292d
-===============================================  =============  =============
-Function of both configurations                  7.0 min        9.8 min
-Slot gates and context buffer proof              2.8 min        3.1 min
-Synthesis and layout through the ECO stage       6.4 min        7.5 min
-Early sign-off                                   3.6 min        8.4 min
-Target, four-state, SLVT, routed, tree, scan     0.7 min        1.1 min
-Equivalence and its broken copies                10.6 min       10.8 min
-ECO layout, its routed check and proof           2.4 min        2.7 min
-Whole CI, wall                                   33.7 min       18.3 min
-===============================================  =============  =============
+===============================================  =========  =========  =========
+Step                                             05ccd51    182292d    2444539
+===============================================  =========  =========  =========
+Function of both configurations                  7.0 min    9.8 min    12.5 min
+Slot gates, context buffer proof, delayed        2.8 min    3.1 min    2.8 min
+copies
+Synthesis and layout through the ECO stage       6.4 min    7.5 min    6.8 min
+Early sign-off                                   3.6 min    8.4 min    8.6 min
+Target, four-state, SLVT, routed, tree, scan     0.7 min    1.1 min    1.1 min
+Equivalence and its broken copies                10.6 min   10.8 min   11.0 min
+ECO layout, its routed check and proof           2.4 min    2.7 min    2.8 min
+Whole CI, wall                                   33.7 min   18.3 min   17.8 min
+===============================================  =========  =========  =========
 
 The longest chain is now the layout followed by the equivalence runs, whose
 first broken copy ends with no answer after about 8.7 minutes (a listed
-miss). ``make latency-bad`` joined CI later, in 5 s.
+miss). The function branch, at 12.5 minutes with the new bench, ends
+before it. ``make latency-bad`` joined CI after the run on 182292d and takes
+4 s.
 
 Release run
 -----------

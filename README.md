@@ -43,7 +43,7 @@ Figures of release 1.3.1 come from its release run (commit 3b8ce90): the sign-of
 
 ## Status
 
-**Release 1.3.1, signed off.** Closed for 1.3.1: the corrected latency of descriptors that read no table in the interface specification and the plan, with its examples; the new checks in both benches on every lane, with coverage, mutants and the bench figures unchanged; `make latency-bad` on delayed copies of the 1.2 and 1.3 RTL; both cross runs again (`make eco1-cross`: direction A unchanged, direction B 133 new and changed checks failing); the README's opening, with the picture drawn from the ECO layout; the ECO script's header; and CI side by side. Everything closed for 1.3 and 1.2 stays closed, and signoff/pending is empty. CI (`.ci/run` on a fresh clone, empty HOME, env -i) passed on commit 182292d in 18.3 minutes, against 33.7 for release 1.3, while a bench run of 4 cores shared the machine; it then ran steps one after the other, and now runs them side by side.
+**Release 1.3.1, signed off.** Closed for 1.3.1: the corrected latency of descriptors that read no table in the interface specification and the plan, with its examples; the new checks in both benches on every lane, with coverage, mutants and the bench figures unchanged; `make latency-bad` on delayed copies of the 1.2 and 1.3 RTL; both cross runs again (`make eco1-cross`: direction A unchanged, direction B 133 new and changed checks failing); the README's opening, with the picture drawn from the ECO layout; the ECO script's header; and CI side by side. Everything closed for 1.3 and 1.2 stays closed, and signoff/pending is empty. CI (`.ci/run` on a fresh clone, empty HOME, env -i) passed on commit 2444539, the README commit after the release, in 17.8 minutes, against 33.7 for release 1.3, whose CI ran its steps one after the other (runs/release_1_3_1.rst gives the time of each branch).
 
 CI runs the function of both configurations (the patched bench without coverage and mutants), the clock-gate checks, the delayed copies, the flow at full size through the ECO stage, the early sign-off, the project's own checks on the layout, the equivalence proof with its broken copies, and the ECO on its own routed database with its routed-database check in both modes and its proof. It leaves to `make signoff`: the whole sign-off of both configurations, coverage and mutants of the patched copy, the views, the ECO's other own checks, `make eco1-equiv-old` and both cross runs.
 
