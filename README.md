@@ -61,4 +61,4 @@ Known weaknesses:
 
 ## Use
 
-Required tools: the installed `signoff` command, which is the project's sign-off, and the tools listed in tools/README.rst. The test command, which .ci/run runs, is `make ci`: the functional sign-off checks, the flow at full size through the ECO stage, an early sign-off on the placed DEF, and the project's own checks, each with its failing case. Its branches run side by side, each into build/ci/NAME.log, which is printed when the branch ends, and build/ci/times.txt gives the time of every step. `make signoff` rebuilds every stage to GDS, writes and reads back the hand-off views, runs the whole sign-off and then the own checks (`SIGNOFF_FLAGS=--release` applies the release bars). `make views` writes the views alone (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin order, macro placement script); the LEF and the pin order are also committed under views/. `make eco-size-up` runs the size-up ECO on a copy of the final database. `make hold-buffers` counts the hold buffers of the tree stage and of the final layout by the pin that they drive and by unit, and reads the clock arrivals at both ends of every scan hop. `make slot-gates` runs the bench on copies of the RTL with a slot or MERGE1 clock gate held open or shut, `make context-equiv` proves the context buffer equal to release 1.0's on Yosys and SBY, and `make latency-bad` runs both benches on copies of the RTL in which a descriptor that reads no table waits 4 cycles longer; all three are part of `make ci` and `make signoff`. For release 1.3, `make eco1-src` applies the patches in eco/eco1/ to a copy under build/eco1/src, `make eco1-synth` synthesizes it as the reference, `make eco1-layout` runs the ECO on a copy of the 1.2 final database into build/eco1/layout, `make eco1-views` writes its views into build/eco1/views, `make eco1-picture` draws the README's picture from it, `make eco1-timing` times both layouts in both modes at SS, TT and FF, `make eco1-checks`, `eco1-equiv`, `eco1-equiv-old`, `eco1-cross` and `eco1-cross-bad` run its own checks, and `make eco1-signoff` does all of that with the sign-off of `laoag_sidx_eco1` on a built 1.2 database. Make `build/` a link to a scratch folder before the first run, and keep `THREADS` the same for every call in one build folder, since the stages' stamps hold it.
+Required tools: the installed `signoff` command, which is the project's sign-off, and the tools listed in tools/README.rst. The test command, which .ci/run runs, is `make ci`: the functional sign-off checks, the flow at full size through the ECO stage, an early sign-off on the placed DEF, and the project's own checks, each with its failing case. Its branches run side by side, each into build/ci/NAME.log, which is printed when the branch ends, and build/ci/times.txt gives the time of every step. `make signoff` rebuilds every stage to GDS, writes and reads back the hand-off views, runs the whole sign-off and then the own checks (`SIGNOFF_FLAGS=--release` applies the release bars). `make views` writes the views alone (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes, pin order, macro placement script); the LEF and the pin order are also committed under views/. `make eco-size-up` runs the size-up ECO on a copy of the final database. `make hold-buffers` counts the hold buffers of the tree stage and of the final layout by the pin that they drive and by unit, and reads the clock arrivals at both ends of every scan hop. `make slot-gates` runs the bench on copies of the RTL with a slot or MERGE1 clock gate held open or shut, `make context-equiv` proves the context buffer equal to release 1.0's on Yosys and SBY, and `make latency-bad` runs both benches on copies of the RTL in which a descriptor that reads no table waits 4 cycles longer; all three are part of `make ci` and `make signoff`. For release 1.3, `make eco1-src` applies the patches in eco/eco1/ to a copy under build/eco1/src, `make eco1-synth` synthesizes it as the reference, `make eco1-layout` runs the ECO on a copy of the 1.2 final database into build/eco1/layout, `make eco1-views` writes its views into build/eco1/views, `make eco1-picture` draws the README's picture from the ECO's final DEF, `make eco1-timing` times both layouts in both modes at SS, TT and FF, `make eco1-checks`, `eco1-equiv`, `eco1-equiv-old`, `eco1-cross` and `eco1-cross-bad` run its own checks, and `make eco1-signoff` does all of that with the sign-off of `laoag_sidx_eco1` on a built 1.2 database. Make `build/` a link to a scratch folder before the first run, and keep `THREADS` the same for every call in one build folder, since the stages' stamps hold it.
