@@ -55,7 +55,11 @@ define stamp
 endef
 
 # Synthesis
-SYNTH_INPUTS = $(RTL) $(FUNC_SDC) tools/synthesis.tcl tools/tools.mk
+# FUNC_SDC_READS and LAYOUT_SETTINGS_READS name the files that a grade's constraints and
+# settings read in turn, so that stages see their changes too.
+FUNC_SDC_READS ?=
+LAYOUT_SETTINGS_READS ?=
+SYNTH_INPUTS = $(RTL) $(FUNC_SDC) $(FUNC_SDC_READS) tools/synthesis.tcl tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTHESIS) top=$(TOP) threads=$(THREADS) platform=$(PLATFORM_DIR))
@@ -65,9 +69,10 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	  $(SYNTHESIS) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
 # Layout stages, each from the database of the one before
-TIMED = flow/timing.tcl flow/constraints.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS)
+TIMED = flow/timing.tcl flow/constraints.tcl $(FUNC_SDC) $(FUNC_SDC_READS) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READS)
 TWO_CORNERS = flow/corners.tcl $(TIMED)
-inputs_floorplan = $(NETLIST) flow/floorplan.tcl flow/libraries.tcl
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+inputs_floorplan = $(NETLIST) $(FLOORPLAN_SCRIPT) flow/libraries.tcl
 inputs_macros = $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl flow/macro_placement.tcl
 inputs_taps = $(LAYOUT_DIR)/macros.odb flow/taps.tcl flow/utilization.tcl
 inputs_pins = $(LAYOUT_DIR)/taps.odb flow/pins.tcl
@@ -80,6 +85,7 @@ inputs_cts = $(LAYOUT_DIR)/detail.odb flow/cts.tcl flow/hold_repair.tcl flow/uti
 inputs_groute = $(LAYOUT_DIR)/cts.odb flow/groute.tcl flow/hold_repair.tcl $(TWO_CORNERS)
 inputs_route = $(LAYOUT_DIR)/groute.odb flow/route.tcl flow/utilization.tcl $(TWO_CORNERS)
 inputs_final = $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/hold_repair.tcl flow/utilization.tcl $(TWO_CORNERS)
+script_floorplan = $(FLOORPLAN_SCRIPT)
 script_final = flow/eco.tcl
 
 # Static pattern rules: make chains one implicit rule at most once, so on a clean checkout
@@ -212,6 +218,73 @@ eco1-checks: $(ECO1_LAYOUT_DIR)/final.odb $(ECO1_NETLIST) $(LAYOUT_DIR)/detail.o
 	$(MAKE) slvt SLVT_INPUT=$(ECO1_NETLIST) SLVT_FINAL=$(ECO1_LAYOUT_DIR)/final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO1_LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt SCAN_BUILD=$(ECO1_DIR)/scan
 
+# The 1.6 GHz grade (release 1.4)
+# The ECO configuration's patched copy of the RTL is synthesized again at 625 ps with the unchanged
+# script and laid out by the 1.2 stages in a folder of its own, on release 1.3's fixed outline.
+G1600_DIR = $(BUILD)/g1600
+G1600_LAYOUT_DIR = $(G1600_DIR)/layout
+G1600_NETLIST = $(G1600_DIR)/synth/$(TOP).v
+G1600_SDC = constraints/laoag_sidx_1600_func.sdc
+G1600_SETTINGS = SYNTH_DIR=$(G1600_DIR)/synth LAYOUT_DIR=$(G1600_LAYOUT_DIR) VIEWS_DIR=$(G1600_DIR)/views \
+  RTL="$(ECO1_RTL)" FUNC_SDC=$(G1600_SDC) FUNC_SDC_READS=$(FUNC_SDC) FLOORPLAN_SCRIPT=flow/floorplan_fixed.tcl \
+  LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_SETTINGS_READS=$(LAYOUT_SETTINGS)
+G1600_MAKE = $(MAKE) $(G1600_SETTINGS)
+
+.PHONY: g1600-synth g1600-place g1600-layout g1600-stage g1600-picture g1600-views g1600-abstract g1600-abstract-fails \
+  g1600-equiv g1600-checks g1600-signoff
+
+g1600-synth: eco1-src
+	$(G1600_MAKE) synth
+
+g1600-place: eco1-src
+	$(G1600_MAKE) place
+
+g1600-layout: eco1-src
+	$(G1600_MAKE) layout $(G1600_LAYOUT_DIR)/power_sources.toml
+
+# One stage and those before it (G1600_STAGE=groute)
+G1600_STAGE ?= place
+g1600-stage: eco1-src
+	$(G1600_MAKE) $(G1600_STAGE)
+
+g1600-picture: g1600-layout
+	$(G1600_MAKE) $(G1600_LAYOUT_DIR)/layout.png
+
+# Views under their own folder; the layout commit also counts the patches and the 1.45 GHz constraints.
+g1600-views: g1600-layout
+	$(G1600_MAKE) views EXTRA_LAYOUT_SOURCES="$(ECO1_PATCHES) $(FUNC_SDC) flow/floorplan_fixed.tcl"
+
+# The abstract and pin order of the 1.6 GHz grade must equal release 1.3's committed ones apart
+# from the header line, and the comparison must fail on copies with one pin moved.
+g1600-abstract: g1600-views
+	scripts/compare_abstract.sh $(G1600_DIR)/views/$(TOP).lef $(G1600_DIR)/views/$(TOP)_pins.csv \
+	  views/$(TOP)_eco1.lef views/$(TOP)_eco1_pins.csv
+
+g1600-abstract-fails:
+	tests/cases/abstract_match/run.sh
+
+# Proof of the last netlist of the 1.6 GHz flow against the patched RTL
+g1600-equiv: g1600-layout
+	$(MAKE) equiv EQUIV_NETLIST=$(G1600_LAYOUT_DIR)/final.v NETLIST=$(G1600_NETLIST) EQUIV_BUILD=$(G1600_DIR)/equiv \
+	  EQUIV_RTL="$(ECO1_RTL)" RTL="$(ECO1_RTL)" FUNC_SDC=$(G1600_SDC)
+
+# The own checks on the 1.6 GHz layout, as on 1.3's: target check, routed database, clock tree,
+# four-state reset, SLVT share and scan shift through its own chains
+g1600-checks: g1600-layout
+	$(G1600_MAKE) check-targets check-routed check-clock-tree
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(G1600_LAYOUT_DIR)/final.v XCHECK_BUILD=$(G1600_DIR)/xcheck
+	$(MAKE) slvt SLVT_INPUT=$(G1600_NETLIST) SLVT_FINAL=$(G1600_LAYOUT_DIR)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(G1600_LAYOUT_DIR)/final.v SCAN_CHAINS=$(G1600_LAYOUT_DIR)/scan_chains.txt \
+	  SCAN_BUILD=$(G1600_DIR)/scan
+
+# The 1.6 GHz grade alone: layout, views, sign-off and the own checks
+g1600-signoff:
+	$(MAKE) g1600-layout g1600-views
+	@cmp -s $(G1600_LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "signoff/power_sources.toml differs from the feed points of the 1.6 GHz grid"; exit 1; }
+	$(SIGNOFF) run signoff/$(TOP)_1600.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/g1600
+	$(MAKE) g1600-checks g1600-abstract g1600-abstract-fails g1600-equiv
+
 # Checks
 # The checks of a routed layout take the 1.2 database unless a caller names another layout folder
 # and leaves CHECKED_LAYOUT empty, as the ECO's checks do.
@@ -340,7 +413,8 @@ ci-steps-eco1:
 SIGNOFF_FLAGS ?=
 
 # The views come first, since the sign-off holds the committed ones equal to them. Release 1.2
-# is built and signed off first, then ECO 1 is applied to its database and signed off as 1.3.
+# is built and signed off first, then ECO 1 is applied to its database and signed off as 1.3,
+# and last the 1.6 GHz grade is built from the patched copy and signed off.
 signoff:
 	$(MAKE) layout $(LAYOUT_DIR)/power_sources.toml
 	@cmp -s $(LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
@@ -349,6 +423,7 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) check-targets check-routed check-clock-tree hold-buffers xcheck-netlist slvt scan-shift views-readback-fails slot-gates context-equiv
 	$(MAKE) eco1-signoff
+	$(MAKE) g1600-signoff
 
 # ECO 1 alone, on a built 1.2 database
 eco1-signoff:
