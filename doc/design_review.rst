@@ -11,7 +11,9 @@ and the push unit's MERGE1 registers behind clock gates. Findings R22 to
 R26 came from the review of the plan for release 1.3, a functional ECO on
 the 1.2 layout that keeps the special-purpose labels out of the tables.
 Finding R27 came from writing the testbench patch of release 1.3, and
-release 1.3.1 fixes it in the specification.
+release 1.3.1 fixes it in the specification. Findings R28 to R33 came from
+the review of the plan for release 1.4, a second speed grade at 1.6 GHz
+built from the 1.3 sources on the 1.3 outline.
 Each fix below is part of the specification, and each row names the
 testbench run or the layout run that covers it.
 
@@ -331,3 +333,65 @@ testbench run or the layout run that covers it.
        descriptor of its lane), and the bench checks it on every lane.
      - the no-table cases of ``test=latency`` and ``test=stalls`` in both
        benches, ``make latency-bad``
+   * - R28
+     - The floorplan script sizes the core from the synthesized cell area
+       at 66%. With 1.3's macros the core stays 199.584 x 300.240 um only
+       for 11,192 to 11,287 um2 of cells. At 11,288 um2 it widens by
+       0.432 um and moves the north pins, macros and M7 straps by about
+       0.2 um, and from 11,773 um2 the die grows to 204.444 x 306.720 um.
+       A 625 ps netlist can be larger, so the 1.6 GHz die would not drop in.
+     - Serious
+     - The outline was fixed at the 1.1 RTL freeze and the RTL does not
+       change, so the floorplan stage of the 1.6 GHz grade takes die and
+       core as fixed figures. Macros, pins and grid place from them as in
+       1.3. The starting utilization is reported against 66%, and the die
+       never grows.
+     - ``flow/floorplan_fixed.tcl``, the target check and
+       ``make g1600-abstract`` on the 1.6 GHz layout
+   * - R29
+     - The budget table of the plan ranked the 1.6 GHz misses wrongly and
+       left the clock term out of the output row. Every path of the 1.3
+       layout loses exactly 64.6 ps at 625 ps, so its worst path, lane 3's
+       second-entry bypass into MERGE1 at +25.6 ps, becomes -39.0 ps, and
+       the ``hdr_``, ``hdr_ready`` and ``lkp_`` port groups fail by 34 to
+       37 ps with it.
+     - Serious
+     - The table is rebuilt from those figures. The port groups are to be
+       closed in the clock tree and the internal groups by synthesis and
+       placement for 625 ps, judged from the worst path of every group at
+       the first placement.
+     - ``runs/first_placement_1600.rst``
+   * - R30
+     - Folding ECO 1 into the sources would leave the 1.3 layout buildable
+       only from an older commit, where the new locked limits fail.
+     - Serious
+     - Nothing is folded. The 1.6 GHz grade is synthesized from the ECO's
+       patched copy, and ``make signoff`` signs off all three
+       configurations.
+     - the release run of 1.4 with three verdicts
+       (``runs/release_1_4.rst``)
+   * - R31
+     - A registered copy of the handover for the event counter on the push
+       unit's gated clock would stop with the last output and keep
+       counting.
+     - Minor
+     - None needed in 1.4, which changes no RTL. A later change of this kind
+       puts the copy on the free clock.
+     - the locked bench's counter checks with the lanes idle after a drain
+       (``test=workload``, ``test=latency``, ``test=random``)
+   * - R32
+     - Loading ``buffer[1]`` without ``!pop`` to halve the loads of
+       ``hdr_ready`` changes its next state where it is not read, so a
+       register-matched proof fails, and it gains about 10 ps of the 35 ps
+       needed.
+     - Minor
+     - None needed in 1.4, which changes no RTL. A later change of this kind
+       gets a sequential proof with the ``buffer_count`` invariant.
+     - none in 1.4
+   * - R33
+     - A die area goal of at most 61,838 um2 alone passes a core derived
+       from 11,051 to 11,191 um2 of cells (201.636 x 302.400 um), which
+       moves every pin.
+     - Minor
+     - The limits bound the die's width and height from both sides.
+     - the goals ``die_width_um`` and ``die_height_um`` of laoag_sidx_1600

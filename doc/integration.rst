@@ -644,7 +644,71 @@ reach it earlier than the 1.3 documents said.
 Releases 1.3, 1.2, 1.1 and 1.0 stay buildable. The 1.2 sources are unchanged,
 so ``make`` still builds the 1.2 database and its views into
 ``build/views``, and 1.1 and 1.0 rebuild from their own commits (58add71
-and c1bba62), and release 1.3 from commit 7bd18e5.
+and c1bba62), and release 1.3 from commit 7bd18e5. Release 1.4 builds
+both grades from one commit.
+
+Release 1.4: the 1.6 GHz grade
+==============================
+
+Release 1.4 adds the grade ``laoag_sidx_1600``, the function of release 1.3
+at 625 ps (1.6 GHz) at SS (design specification, section Release 1.4). It
+drops in for the 1.45 GHz block. The die, the pins with their edges,
+layers, positions and order, the macro places and orientations, and the
+supply straps with their feed points are 1.3's, so
+``views/laoag_sidx_1600.lef`` and ``views/laoag_sidx_1600_pins.csv`` equal
+``views/laoag_sidx_eco1.lef`` and ``views/laoag_sidx_eco1_pins.csv`` apart
+from their first line (``make g1600-abstract``), and the macro placement
+script is the same file. Software sees release 1.3's registers, ID
+included, and the header editor sees 1.3's behaviour at every port, with
+the latencies of 3, 7 and 11 cycles in core clock cycles.
+
+Chip integration takes four views anew from ``make g1600-views``, which
+writes them into ``build/g1600/views`` under the same file names as
+``make views``: the GDS, the netlist, the SPEF and the timing models at SS
+and FF. Nothing else changes on the chip side, apart from the chip's own
+clock definition for ``clk``. The SDC views of the grade carry the 625 ps
+period and otherwise the 1.45 GHz grade's constraints.
+
+The port budgets are the same in picoseconds (250 ps each way on ``lkp_``,
+310 ps each way on ``hdr_``, 5 ns on APB), so at 625 ps the block keeps
+355 ps of each ``lkp_`` cycle and 295 ps of each ``hdr_`` cycle. The clock
+tree is built anew for the new netlist, so the chip balances ``clk``
+against the insertion delay of the grade's timing models.
+
+.. list-table:: Clock insertion delay of the 1.6 GHz grade, func
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Corner
+     - Range over all sinks
+     - Mean at the registers
+   * - ``clk``
+     - SS
+     - 340.6 to 451.4 ps
+     - 384.8 ps
+   * - ``clk``
+     - FF
+     - 189.3 to 255.3 ps
+     - 215.5 ps
+   * - ``pclk``
+     - SS
+     - 205.4 to 251.2 ps
+     - 234.8 ps
+   * - ``pclk``
+     - FF
+     - 112.3 to 137.0 ps
+     - 129.0 ps
+
+In shift, ``clk`` has the same range, and its mean at the registers is
+384.9 ps at SS and 215.7 ps at FF.
+
+The static IR drop of the grade is judged with 3.32 mW for each SEG macro
+and 1.33 mW for each ADJ macro, since the SRAMs' power grows with the
+clock. It reads 0.61% (estimate). The grade's power at the workload is
+132.1 mW at TT (estimate), of which 107.5 mW in the SRAMs, 12.4 mW
+sequential, 6.5 mW combinational and 5.8 mW in the clock tree, against
+123.0 mW for release 1.3 at 1.45 GHz.
 
 Status
 ======

@@ -1367,3 +1367,109 @@ must fail only at the changed checks, and the patched testbench on the 1.2
 RTL, which must fail at the new and changed checks. ``make eco1-equiv``
 proves the ECO netlist equal to the patched RTL, and ``make eco1-equiv-old``
 must find it different from the 1.2 RTL.
+
+Release 1.4: the 1.6 GHz grade
+==============================
+
+Release 1.4 adds a second speed grade, ``laoag_sidx_1600``, for line cards
+that clock their slices at 1.6 GHz. It is the function of release 1.3 laid
+out again with the core clock at 625.0 ps at SS (0.63 V, 100 C). It drops in
+for the 1.45 GHz block: the die (203.04 x 304.56 um), the pins with their
+edges, layers, positions and order, the supply straps and their feed points,
+and the behaviour at every port are 1.3's, so the abstract and the pin
+order are the same apart from their first line. Chip integration takes a
+new GDS, netlist, SPEF and timing models, and nothing else.
+
+Every other target holds as the specification gives it, in its own units.
+The port budgets stay in picoseconds (250 ps each way on ``lkp_``, 310 ps
+each way on ``hdr_``, 5 ns on APB), and so do the 20 ps setup and 8 ps hold
+uncertainty on the core and the 300 ps on APB. Hold is closed at FF, scan
+shifts at 100 MHz through the same 48 chains, every lane and bank has its
+clock gate, signals stay on M1 to M7, and SLVT stays under 35% of cells.
+Bank access stays 4 cycles and the latencies 3, 7 and 11 cycles, since the
+chain loop takes no stage. Throughput becomes 4 / 0.625 ns = 6.4 G
+descriptors/s, 1.6 per lane. SRAM power grows with the clock, so the static
+IR drop is judged with 3.32 mW for each SEG macro and 1.33 mW for each ADJ
+macro (3.0 and 1.2 mW times 1.6 / 1.45, rounded up).
+
+The sources are those of the ECO configuration: the frozen RTL with the
+patches of ``eco/eco1`` applied to the copy in ``build/eco1/src``. Nothing
+is folded into the frozen sources, so make still rebuilds the 1.2 database,
+the ECO on it and the 1.6 GHz layout, and ``make signoff`` signs off all
+three. The testbench is 1.3's. The synthesis script is unchanged and
+reads the grade's constraints, ``constraints/laoag_sidx_1600_func.sdc``.
+``make g1600-sdc`` generates that file from the 1.45 GHz one with only the
+period line replaced, so that the two cannot drift apart, and
+``make g1600-sdc-check`` in CI fails where it is out of date. Shift mode
+uses the 1.45 GHz shift constraints as they are.
+
+The outline was fixed at the RTL freeze of release 1.1 and the RTL has not
+changed, so the grade's floorplan stage (``flow/floorplan_fixed.tcl``)
+takes die and core as fixed figures instead of deriving the core from the
+netlist's area. The macro, pin and grid stages place from that core exactly
+as in 1.3. The starting utilization is reported against the 66% at which
+the outline was sized, and the die never grows. The 625 ps netlist has
+63,476 cells and 11,207.9 um2 of cell area, slightly less than the 1.3
+reference netlist's 64,267 cells and 11,246.8 um2, because synthesis finds
+the clock out of reach and then maps for what it can reach. It starts at
+65.71% of the core with taps, against 65.75% for the 1.2 layout that 1.3
+kept.
+
+Budgets at 625 ps
+-----------------
+
+Port delays and uncertainty are absolute, so each path loses exactly
+64.6 ps against 1.45 GHz. On the 1.3 layout that fails every group of the
+sign-off's worst paths together, by 34 to 39 ps (lane 3's second-entry
+bypass into MERGE1 -39.0 ps, ``lkp_`` inputs -37.4 ps, ``hdr_ready`` to
+the event counter -36.9 ps, ``hdr_ready`` to the output buffer -34.6 ps,
+the output buffer to ``hdr_desc`` -34.3 ps). The grade is therefore
+synthesized and laid out again for 625 ps rather than repaired on 1.3's
+layout.
+
+.. list-table:: Budgets of the 1.6 GHz grade, counted as for 1.45 GHz
+   :header-rows: 1
+   :widths: 44 34 22
+
+   * - Path
+     - Derivation
+     - Budget
+   * - ``lkp_`` inputs to the input register, ``lkp_ready`` to its pin
+     - 625 - 250 - 20
+     - 355 ps
+   * - ``hdr_ready`` to the output buffer, buffer to ``hdr_`` pins
+     - 625 - 310 - 20
+     - 295 ps
+   * - APB inputs and outputs
+     - 10,000 - 5,000 - 300
+     - 4,700 ps
+   * - X1, REQ or LRET to BADDR
+     - 625 - 20 - 130 - 360
+     - 115 ps margin
+   * - X2, BADDR to macro
+     - 625 - 20 - 130 - 150
+     - 325 ps margin
+   * - X3, macro to BRD
+     - 625 - 20 - 130 - 380
+     - 95 ps margin
+   * - X4, BRD to LRET
+     - 625 - 20 - 130 - 340
+     - 135 ps margin
+   * - MERGE1, OUT
+     - 625 - 20 - 130 - 250
+     - 225 ps margin
+
+A port budget counts from the mean register clock, while the register at
+the pin is timed on its own early or late clock, with 5% derate on an
+insertion delay of 340 to 490 ps at SS. That costs a port path about a
+tenth of the insertion delay, and no RTL change reaches it. The port
+groups are therefore the ones to watch at 625 ps. They can be helped only
+in the clock tree, by a shorter insertion delay or by placing the port
+registers' clock arrivals inside the sign-off's port-register bar of 5% of
+the period (31.25 ps).
+
+Hold repair in the grade's layout settings repairs only ends under the hold
+margin. Padding ends that already meet it, as the 1.45 GHz flow does, made
+a delay cell of a scan input's port buffer in the first 625 ps layout and
+cost that path 186 ps of setup. The runs that closed the grade are in
+``runs/first_placement_1600.rst`` and ``runs/release_1_4.rst``.
