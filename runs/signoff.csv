@@ -19,6 +19,26 @@ laoag_sidx,synth_cells,64102
 laoag_sidx,throughput_gdesc_per_s,5.80046
 laoag_sidx,timed_endpoints,101534
 laoag_sidx,wire_length_um,1.36475e+06
+laoag_sidx_1600,bench_bank_access_cycles,4
+laoag_sidx_1600,bench_block_latency_cycles,7
+laoag_sidx_1600,bench_descriptors_per_cycle,4
+laoag_sidx_1600,bench_lanes,4
+laoag_sidx_1600,bench_random_descriptors_per_cycle,3.641
+laoag_sidx_1600,cell_area_um2,14779.1
+laoag_sidx_1600,core_area_um2,25973.9
+laoag_sidx_1600,die_area_um2,61837.9
+laoag_sidx_1600,excepted_endpoints,958
+laoag_sidx_1600,exceptions,12
+laoag_sidx_1600,hold_slack_ns,0.00359
+laoag_sidx_1600,lane_throughput_gdesc_per_s,1.6
+laoag_sidx_1600,max_delays_ns,0.625
+laoag_sidx_1600,period_ns,0.625
+laoag_sidx_1600,power_mw,132.113
+laoag_sidx_1600,setup_slack_ns,0.005726
+laoag_sidx_1600,synth_cells,63476
+laoag_sidx_1600,throughput_gdesc_per_s,6.4
+laoag_sidx_1600,timed_endpoints,101716
+laoag_sidx_1600,wire_length_um,1.31405e+06
 laoag_sidx_eco1,bench_bank_access_cycles,4
 laoag_sidx_eco1,bench_block_latency_cycles,7
 laoag_sidx_eco1,bench_descriptors_per_cycle,4
