@@ -1473,3 +1473,12 @@ margin. Padding ends that already meet it, as the 1.45 GHz flow does, made
 a delay cell of a scan input's port buffer in the first 625 ps layout and
 cost that path 186 ps of setup. The runs that closed the grade are in
 ``runs/first_placement_1600.rst`` and ``runs/release_1_4.rst``.
+
+In the release run of 1.4 the grade signed off with setup +5.7 ps at SS
+and hold +3.8 ps at FF in func, and +3,763.8 ps and +3.6 ps (hold at SS) in
+shift. Its limiting paths are ``hdr_ready`` into the output buffer and into
+the event counter, and every internal group keeps more than 20 ps. The port
+registers arrive within 12.4 ps of the mean register clock at SS, inside
+the bar of 31.25 ps. SLVT is 20.42% of the final cells. The static IR drop
+of 0.61% and the power at the workload of 132.1 mW at TT rest on the
+SRAMs' typical-only views and are estimates.

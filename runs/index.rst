@@ -291,3 +291,35 @@ those figures are estimates.
      - 0
      - 0 markers
      - layouts of release 1.3, byte for byte
+   * - ``first_placement_1600.rst``, first placement of the 1.6 GHz grade
+     - placement, ideal clocks
+     - +3.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - cells 13,984 um\ :sup:`2`, 70.21% of the core (65.71% at the start)
+   * - ``release_1_4.rst``, 1.6 GHz attempt 0, 1.3's flow unchanged
+     - sign-off slack alone
+     - -33.0
+     - -33.0
+     - +9.3 (FF)
+     - 0
+     - not run
+     - not recorded
+   * - ``release_1_4.rst``, 1.6 GHz attempt 1, no hold padding (development build)
+     - whole sign-off of ``laoag_sidx_1600``
+     - +5.7
+     - 0
+     - +3.6
+     - 0
+     - 0 markers
+     - cells 14,779 um\ :sup:`2`
+   * - ``release_1_4.rst``, release 1.4, commit 72b63ca
+     - whole sign-off of three configurations, release bars
+     - +5.7 (1.6 GHz), +25.6 (1.45 GHz)
+     - 0
+     - +3.6 (1.6 GHz), +7.3 (1.45 GHz)
+     - 0
+     - 0 markers
+     - 1.6 GHz cells 14,779 um\ :sup:`2`; 1.45 GHz layouts of release 1.3, byte for byte
