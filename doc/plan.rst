@@ -1471,7 +1471,7 @@ the period (31.25 ps).
 Hold repair in the grade's layout settings repairs only ends under the hold
 margin. Padding ends that already meet it, as the 1.45 GHz flow does, made
 a delay cell of a scan input's port buffer in the first 625 ps layout and
-cost that path 186 ps of setup. The runs that closed the grade are in
+cost that path 175 ps of setup at sign-off. The runs that closed the grade are in
 ``runs/first_placement_1600.rst`` and ``runs/release_1_4.rst``.
 
 In the release run of 1.4 the grade signed off with setup +5.7 ps at SS

@@ -27,11 +27,13 @@ resized cells was the port buffer of ``scan_in[27]``, made a delay cell:
 
    fail setup/func/SS: -0.033019 ns (at least 0), scan_in[27] to g_lane[1].u_ctx.slot_handle[25]$_DFF_P_/SI; 1 of 49492 endpoints miss, by 0.03302 ns in all
 
-   668.2 ^ input external delay
-   721.3 ^ scan_in[27] (in)
-   907.8 ^ input19043/Y (HB1xp67_ASAP7_75t_R)       186.4 ps, slew 289.7 ps
-   917.6 ^ g_lane[1].u_ctx.slot_handle[25]$_DFF_P_/SI
-   887.5   data required time
+   The path in the sign-off's report (ns):
+                              0.2500    0.6693 ^ input external delay
+     1   17.0295    0.1397    0.0667    0.7360 ^ scan_in[27] (in)
+     1   12.3512    0.2860    0.1752    0.9112 ^ input19043/Y (HB1xp67_ASAP7_75t_R)
+                    0.2871    0.0103    0.9215 ^ g_lane[1].u_ctx.slot_handle[25]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+                             -0.0706    0.8885   library setup time
+                                       -0.0330   slack (VIOLATED)
 
 In the route stage's database that cell was a BUFx2. Hold there was
 +7.1 ps, so the padding bought nothing that sign-off asks for.
@@ -249,9 +251,8 @@ and every view were built again. It took 148 minutes and ended:
 The own checks that it runs then passed on all three layouts, among them
 the view read-back (21 items, 0 failed, for each configuration), the ECO's
 timing table, proofs and cross runs, ``make latency-bad``, and on the
-1.6 GHz layout the checks above and its proof::
-
-   [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+1.6 GHz layout the checks above and its proof (``make g1600-equiv``, a
+proof of equivalence with the patched RTL).
 
 The final DEFs of the 1.2 layout and of the ECO equal release 1.3.1's
 byte for byte, so they are still release 1.3's, and the 1.6 GHz DEF equals
