@@ -234,6 +234,13 @@ The new branch takes 608 s for synthesis and layout, 520 s for the early
 sign-off and 22 s for the proof. The three final DEFs of that run equal
 the development build's and release 1.3.1's byte for byte.
 
+CI ran again on a fresh clone of commit 32b4a7f, which changed only
+documents after the release commit, and passed in 20 min 21 s. Its
+longest branch was the function of the three configurations (1,105 s),
+then the 1.6 GHz branch (1,061 s: 553 s for synthesis and layout, 457 s
+for the early sign-off, 26 s for the proof). Its DEFs were not compared
+with the release run's, whose build was no longer on the machine.
+
 Release run
 -----------
 

@@ -23,7 +23,7 @@ Figures come from the release run of 1.4 (commit 72b63ca): the sign-off of `laoa
 | Core clock at SS (0.63 V, 100 C) | 689.6 ps / 625.0 ps | setup +25.6 ps in func, TNS 0 | setup +5.7 ps in func, TNS 0 |
 | APB clock | 100 MHz, asynchronous | 10 ns, own tree; crossings check passes | as 1.45 GHz |
 | Uncertainty | setup 20 ps core, 300 ps APB; hold 8 ps | in both modes' SDC, held at every corner | as 1.45 GHz |
-| I/O budgets | 250 ps in, 310 ps out, 5 ns APB | all ports timed; port register skew 14.9 ps at SS (bar 34.5 ps) | all ports timed; 12.5 ps (bar 31.25 ps) |
+| I/O budgets | 250 ps in, 310 ps out, 5 ns APB | all ports timed; port register skew 14.8 ps at SS (bar 34.5 ps) | all ports timed; 12.4 ps (bar 31.25 ps) |
 | Setup at SS, hold at FF, func | 0 ps | +25.6 ps, +7.3 ps (TT: +117.1, +15.8 ps) | +5.7 ps, +3.8 ps (TT: +81.5, +5.7 ps) |
 | Setup at SS, hold at SS and FF, shift (100 MHz) | 0 ps | +3,603.9 ps, hold +7.3 ps at FF | +3,763.8 ps, hold +3.6 ps at SS and +4.1 ps at FF |
 | Full scan | 48 balanced chains | 48 chains of 484 to 485 flops, 4 lockup latches; shift simulated through every chain | as 1.45 GHz, chains of its own |
@@ -43,7 +43,7 @@ Figures come from the release run of 1.4 (commit 72b63ca): the sign-off of `laoa
 
 ## Status
 
-**Release 1.4, signed off.** Release 1.4 gave SIGNOFF PASS for all three configurations in one release run, and its own checks passed on all three layouts. Closed for 1.4: the 1.6 GHz grade `laoag_sidx_1600` with its fixed outline (review finding R28), the worst path of every group at its first placement (R29, runs/first_placement_1600.rst), its build from the ECO's patched copy with all three configurations in one `make signoff` (R30), the two-sided die goals (R33), its sign-off in func and shift at SS, TT and FF with its record rows, the project's own checks on its layout (target check, routed database in both modes, clock tree at SS and FF against 1.3's bars, four-state reset, SLVT share, scan shift through all 48 chains, view read-back), the comparison of its abstract and pin order with 1.3's (`make g1600-abstract`, which fails on copies with one pin moved), its proof (`make g1600-equiv`), its views under build/g1600/views with the LEF and pin order committed as views/laoag_sidx_1600.lef and views/laoag_sidx_1600_pins.csv, and its CI branch. Everything closed for 1.3.1 and before stays closed, and signoff/pending is empty. CI (`.ci/run` on a fresh clone, empty HOME, env -i) passed on commit 30908bc, whose build files are those of the release commit, in 19.7 minutes with the 1.6 GHz branch, against 17.8 before it (runs/release_1_4.rst gives the time of each branch).
+**Release 1.4, signed off.** Release 1.4 gave SIGNOFF PASS for all three configurations in one release run, and its own checks passed on all three layouts. Closed for 1.4: the 1.6 GHz grade `laoag_sidx_1600` with its fixed outline (review finding R28), the worst path of every group at its first placement (R29, runs/first_placement_1600.rst), its build from the ECO's patched copy with all three configurations in one `make signoff` (R30), the two-sided die goals (R33), its sign-off in func and shift at SS, TT and FF with its record rows, the project's own checks on its layout (target check, routed database in both modes, clock tree at SS and FF against 1.3's bars, four-state reset, SLVT share, scan shift through all 48 chains, view read-back), the comparison of its abstract and pin order with 1.3's (`make g1600-abstract`, which fails on copies with one pin moved), its proof (`make g1600-equiv`), its views under build/g1600/views with the LEF and pin order committed as views/laoag_sidx_1600.lef and views/laoag_sidx_1600_pins.csv, and its CI branch. Everything closed for 1.3.1 and before stays closed, and signoff/pending is empty. CI (`.ci/run` on a fresh clone, empty HOME, env -i) passed on commit 30908bc, whose build files are those of the release commit, in 19.7 minutes with the 1.6 GHz branch, against 17.8 before it, and again on commit 32b4a7f, the last before this README, in 20.4 minutes (runs/release_1_4.rst gives the time of each branch).
 
 CI runs the function of all three configurations (the patched bench without coverage and mutants for the ECO and the 1.6 GHz grade), the clock-gate checks, the delayed copies, the 1.45 GHz flow at full size through the ECO stage with its early sign-off, own checks and proof with broken copies, the ECO on its routed database with its routed-database check and proof, and the 1.6 GHz flow through the ECO stage with its constraints check, routed-database check, early sign-off, proof and abstract comparison. It leaves to `make signoff`: the whole sign-off of the three configurations, coverage and mutants of the patched copy, the views, the other own checks of the ECO and of the 1.6 GHz layout, `make eco1-equiv-old` and both cross runs.
 
