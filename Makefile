@@ -71,20 +71,28 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 TIMED = flow/timing.tcl flow/constraints.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READS)
 TWO_CORNERS = flow/corners.tcl $(TIMED)
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+# A grade with spare cells places them right after global placement and routes their tie nets
+# after every other net, with scripts of its own for those two stages.
+PLACE_SCRIPT ?= flow/place.tcl
+ROUTE_SCRIPT ?= flow/route.tcl
+PLACE_EXTRA ?=
+ROUTE_EXTRA ?=
 inputs_floorplan = $(NETLIST) $(FLOORPLAN_SCRIPT) flow/libraries.tcl
 inputs_macros = $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl flow/macro_placement.tcl
 inputs_taps = $(LAYOUT_DIR)/macros.odb flow/taps.tcl flow/utilization.tcl
 inputs_pins = $(LAYOUT_DIR)/taps.odb flow/pins.tcl
 inputs_pdn = $(LAYOUT_DIR)/pins.odb flow/pdn.tcl
 inputs_scan_swap = $(LAYOUT_DIR)/pdn.odb flow/scan_swap.tcl
-inputs_place = $(LAYOUT_DIR)/scan_swap.odb flow/place.tcl flow/libraries.tcl $(TIMED)
+inputs_place = $(LAYOUT_DIR)/scan_swap.odb flow/place.tcl $(PLACE_EXTRA) flow/libraries.tcl $(TIMED)
 inputs_scan_stitch = $(LAYOUT_DIR)/place.odb flow/scan_stitch.tcl
 inputs_detail = $(LAYOUT_DIR)/scan_stitch.odb flow/detail.tcl flow/libraries.tcl flow/utilization.tcl $(TIMED)
 inputs_cts = $(LAYOUT_DIR)/detail.odb flow/cts.tcl flow/hold_repair.tcl flow/utilization.tcl $(TWO_CORNERS)
 inputs_groute = $(LAYOUT_DIR)/cts.odb flow/groute.tcl flow/hold_repair.tcl $(TWO_CORNERS)
-inputs_route = $(LAYOUT_DIR)/groute.odb flow/route.tcl flow/utilization.tcl $(TWO_CORNERS)
+inputs_route = $(LAYOUT_DIR)/groute.odb flow/route.tcl $(ROUTE_EXTRA) flow/utilization.tcl $(TWO_CORNERS)
 inputs_final = $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/hold_repair.tcl flow/utilization.tcl $(TWO_CORNERS)
 script_floorplan = $(FLOORPLAN_SCRIPT)
+script_place = $(PLACE_SCRIPT)
+script_route = $(ROUTE_SCRIPT)
 script_final = flow/eco.tcl
 
 # Static pattern rules: make chains one implicit rule at most once, so on a clean checkout
@@ -226,7 +234,9 @@ G1600_NETLIST = $(G1600_DIR)/synth/$(TOP).v
 G1600_SDC = constraints/laoag_sidx_1600_func.sdc
 G1600_SETTINGS = SYNTH_DIR=$(G1600_DIR)/synth LAYOUT_DIR=$(G1600_LAYOUT_DIR) VIEWS_DIR=$(G1600_DIR)/views \
   RTL="$(ECO1_RTL)" FUNC_SDC=$(G1600_SDC) FLOORPLAN_SCRIPT=flow/floorplan_fixed.tcl \
-  LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_SETTINGS_READS=$(LAYOUT_SETTINGS)
+  LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_SETTINGS_READS=$(LAYOUT_SETTINGS) \
+  PLACE_SCRIPT=flow/place_spares.tcl PLACE_EXTRA="flow/place_spares.tcl flow/spares.tcl" \
+  ROUTE_SCRIPT=flow/route_spares.tcl ROUTE_EXTRA="flow/route_spares.tcl flow/spare_ties.tcl"
 G1600_MAKE = $(MAKE) $(G1600_SETTINGS)
 
 .PHONY: g1600-sdc g1600-sdc-check g1600-synth g1600-place g1600-layout g1600-stage g1600-picture g1600-views g1600-abstract g1600-abstract-fails \
@@ -294,6 +304,7 @@ g1600-checks: g1600-layout
 	$(MAKE) slvt SLVT_INPUT=$(G1600_NETLIST) SLVT_FINAL=$(G1600_LAYOUT_DIR)/final.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(G1600_LAYOUT_DIR)/final.v SCAN_CHAINS=$(G1600_LAYOUT_DIR)/scan_chains.txt \
 	  SCAN_BUILD=$(G1600_DIR)/scan
+	$(MAKE) g1600-spares g1600-spares-fails
 
 # The 1.6 GHz grade alone: layout, views, sign-off and the own checks
 g1600-signoff:
@@ -302,6 +313,119 @@ g1600-signoff:
 	  { echo "signoff/power_sources.toml differs from the feed points of the 1.6 GHz grid"; exit 1; }
 	$(SIGNOFF) run signoff/$(TOP)_1600.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/g1600
 	$(MAKE) g1600-checks g1600-abstract g1600-abstract-fails g1600-equiv
+
+# ECO 2 on the 1.6 GHz grade (release 1.5)
+# The patches in eco/eco2 apply on top of ECO 1's to a copy of the sources, which is synthesized
+# at 625 ps with the unchanged script as ECO 2's reference netlist. The ECO stage changes a copy of
+# the 1.6 GHz final database with spares in metal only, on its spare cells.
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCHES = $(wildcard eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/tb.patch)
+ECO2_RTL = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
+ECO2_NETLIST = $(ECO2_DIR)/synth/$(TOP).v
+ECO2_LAYOUT_DIR = $(ECO2_DIR)/layout
+ECO2_VIEWS_DIR = $(ECO2_DIR)/views
+
+.PHONY: eco2-src eco2-synth
+
+eco2-src: $(ECO2_SRC)/applied.sha256
+eco2-synth: $(ECO2_NETLIST)
+
+$(ECO2_DIR)/src.sha256: $(ECO1_SOURCES) $(ECO2_PATCHES) FORCE
+	$(call stamp,$(ECO1_SOURCES) $(ECO2_PATCHES),patches=$(ECO1_PATCHES) $(ECO2_PATCHES))
+
+$(ECO2_SRC)/applied.sha256: $(ECO2_DIR)/src.sha256
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl model tb $(ECO2_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+$(ECO2_DIR)/synth/inputs.sha256: $(ECO2_SRC)/applied.sha256 $(G1600_SDC) tools/synthesis.tcl tools/tools.mk FORCE
+	$(call stamp,$(ECO2_RTL) $(G1600_SDC) tools/synthesis.tcl tools/tools.mk,$(SYNTHESIS) top=$(TOP) threads=$(THREADS) platform=$(PLATFORM_DIR))
+
+$(ECO2_NETLIST): $(ECO2_DIR)/synth/inputs.sha256
+	SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO2_RTL)" SYNTH_SDC=$(G1600_SDC) SYNTH_REPORTS=$(ECO2_DIR)/synth \
+	  SYNTH_NETLIST=$@ $(SYNTHESIS) > $(ECO2_DIR)/synth/synth.log 2>&1 || (tail -20 $(ECO2_DIR)/synth/synth.log; exit 1)
+
+# The ECO stage takes the 1.6 GHz final database with spares and its extraction, times with the
+# grade's constraints and settings, and writes its own folder.
+ECO2_TIMED = flow/corners.tcl flow/timing.tcl flow/constraints.tcl $(G1600_SDC) tools/layout_settings_1600.tcl $(LAYOUT_SETTINGS)
+ECO2_INPUTS = $(G1600_LAYOUT_DIR)/final.odb $(G1600_LAYOUT_DIR)/final.spef flow/eco2.tcl flow/eco_route.tcl flow/spare_ties.tcl $(ECO2_TIMED)
+ECO2_RUN = ECO2_START=$(G1600_LAYOUT_DIR)/final.odb ECO2_LAYOUT_DIR=$(ECO2_LAYOUT_DIR) FUNC_SDC=$(G1600_SDC) \
+  LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_DIR=$(ECO2_LAYOUT_DIR)
+
+.PHONY: eco2-plan eco2-layout eco2-picture eco2-views eco2-equiv eco2-checks eco2-signoff g1600-spares g1600-spares-fails \
+  eco2-clock-wiring eco2-clock-wiring-fails
+
+# The patch on 22 um wires, before any routing: spares taken, nets touched and slacks
+eco2-plan: g1600-layout
+	@mkdir -p $(ECO2_LAYOUT_DIR)
+	$(ECO2_RUN) ECO2_PLAN=1 $(LAYOUT) flow/eco2.tcl > $(ECO2_LAYOUT_DIR)/eco2_plan.log 2>&1 || (tail -20 $(ECO2_LAYOUT_DIR)/eco2_plan.log; exit 1)
+	@cat $(ECO2_LAYOUT_DIR)/eco2_plan.txt
+
+eco2-layout: $(ECO2_LAYOUT_DIR)/final.gds
+
+$(ECO2_LAYOUT_DIR)/final.sha256: $(ECO2_INPUTS) tools/tools.mk FORCE
+	$(call stamp,$(ECO2_INPUTS) tools/tools.mk,$(LAYOUT) platform=$(PLATFORM_DIR))
+
+$(ECO2_LAYOUT_DIR)/final.odb: $(ECO2_LAYOUT_DIR)/final.sha256
+	$(ECO2_RUN) /usr/bin/time -v $(LAYOUT) flow/eco2.tcl > $(ECO2_LAYOUT_DIR)/eco2.log 2>&1 || (tail -20 $(ECO2_LAYOUT_DIR)/eco2.log; exit 1)
+
+$(ECO2_LAYOUT_DIR)/gds.sha256: $(ECO2_LAYOUT_DIR)/final.odb flow/gds FORCE
+	$(call stamp,$(ECO2_LAYOUT_DIR)/final.def flow/gds,$(STREAM) platform=$(PLATFORM_DIR))
+
+$(ECO2_LAYOUT_DIR)/final.gds: $(ECO2_LAYOUT_DIR)/gds.sha256
+	GDS_DEF=$(ECO2_LAYOUT_DIR)/final.def GDS_OUT=$@ $(STREAM) flow/gds > $(ECO2_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO2_LAYOUT_DIR)/gds.log; exit 1)
+
+# Picture of the ECO 2 layout for the README, with the spares it uses ringed
+eco2-picture: $(ECO2_LAYOUT_DIR)/final.gds
+	PICTURE_DEF=$(ECO2_LAYOUT_DIR)/final.def PICTURE_PNG=$(ECO2_LAYOUT_DIR)/layout.png PICTURE_VIEW=units \
+	  PICTURE_MARK_LIST=$(ECO2_LAYOUT_DIR)/used_spares.txt PICTURE_MARK_CAPTION="spare cells used by ECO 2" \
+	  $(STREAM) flow/picture > $(ECO2_LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(ECO2_LAYOUT_DIR)/picture.log; exit 1)
+	@tail -2 $(ECO2_LAYOUT_DIR)/picture.log
+
+# Views of the 1.6 GHz grade after ECO 2, into their own folder
+eco2-views: $(ECO2_LAYOUT_DIR)/final.gds
+	$(G1600_MAKE) views LAYOUT_DIR=$(ECO2_LAYOUT_DIR) VIEWS_DIR=$(ECO2_VIEWS_DIR) VIEWS_GDS= \
+	  EXTRA_LAYOUT_SOURCES="$(ECO1_PATCHES) $(ECO2_PATCHES) $(FUNC_SDC) flow/floorplan_fixed.tcl flow/spares.tcl flow/eco2.tcl"
+
+# Proof of the ECO netlist against ECO 2's RTL
+eco2-equiv: $(ECO2_LAYOUT_DIR)/final.odb $(ECO2_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO2_LAYOUT_DIR)/final.v NETLIST=$(ECO2_NETLIST) EQUIV_BUILD=$(ECO2_DIR)/equiv \
+	  EQUIV_RTL="$(ECO2_RTL)" RTL="$(ECO2_RTL)" FUNC_SDC=$(G1600_SDC)
+
+# Spares of the 1.6 GHz layout: by type, distances, ties, outputs and blockages; the check must
+# fail on a copy with one group removed.
+g1600-spares: g1600-layout
+	SPARE_DEF=$(G1600_LAYOUT_DIR)/final.def SPARE_USE=none $(OPENROAD) -exit -no_init scripts/check_spares.tcl
+
+g1600-spares-fails: g1600-layout
+	SPARE_DEF=$(G1600_LAYOUT_DIR)/final.def SPARE_OUT=$(BUILD)/spare_check tests/cases/spare_check/run.sh
+
+# Every clock net of the ECO layout wired as at the start, and the check failing on a changed copy
+eco2-clock-wiring: $(ECO2_LAYOUT_DIR)/final.odb
+	python3 scripts/check_clock_wiring.py $(G1600_LAYOUT_DIR)/final.def $(ECO2_LAYOUT_DIR)/final.def
+
+eco2-clock-wiring-fails: $(ECO2_LAYOUT_DIR)/final.odb
+	CLOCK_START=$(G1600_LAYOUT_DIR)/final.def CLOCK_ECO=$(ECO2_LAYOUT_DIR)/final.def CLOCK_OUT=$(BUILD)/clock_wiring \
+	  tests/cases/clock_wiring/run.sh
+
+# The own checks on the ECO 2 layout: targets, routed database, clock tree, four-state reset,
+# SLVT share, scan shift through the 1.6 GHz chains, spares and clock wiring
+eco2-checks: $(ECO2_LAYOUT_DIR)/final.odb $(ECO2_NETLIST)
+	TARGET_PLACED_DEF=$(ECO2_LAYOUT_DIR)/final.def $(OPENROAD) -exit -no_init scripts/check_targets.tcl
+	$(G1600_MAKE) check-routed check-clock-tree LAYOUT_DIR=$(ECO2_LAYOUT_DIR) CHECKED_LAYOUT=
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO2_LAYOUT_DIR)/final.v XCHECK_BUILD=$(ECO2_DIR)/xcheck
+	$(MAKE) slvt SLVT_INPUT=$(ECO2_NETLIST) SLVT_FINAL=$(ECO2_LAYOUT_DIR)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO2_LAYOUT_DIR)/final.v SCAN_CHAINS=$(G1600_LAYOUT_DIR)/scan_chains.txt SCAN_BUILD=$(ECO2_DIR)/scan
+	SPARE_DEF=$(ECO2_LAYOUT_DIR)/final.def SPARE_USE=any $(OPENROAD) -exit -no_init scripts/check_spares.tcl
+	$(MAKE) eco2-clock-wiring eco2-clock-wiring-fails
+
+# ECO 2 alone: reference, layout, views, sign-off and the own checks
+eco2-signoff:
+	$(MAKE) eco2-synth eco2-layout eco2-views
+	$(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco2
+	$(MAKE) eco2-checks eco2-equiv
 
 # Checks
 # The checks of a routed layout take the 1.2 database unless a caller names another layout folder
