@@ -71,7 +71,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 TIMED = flow/timing.tcl flow/constraints.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READS)
 TWO_CORNERS = flow/corners.tcl $(TIMED)
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-# A grade with spare cells places them right after global placement and routes their tie nets
+# The 1.6 GHz grade places its own regions and its spare cells, and routes the spares' tie nets
 # after every other net, with scripts of its own for those two stages.
 PLACE_SCRIPT ?= flow/place.tcl
 ROUTE_SCRIPT ?= flow/route.tcl
@@ -235,7 +235,7 @@ G1600_SDC = constraints/laoag_sidx_1600_func.sdc
 G1600_SETTINGS = SYNTH_DIR=$(G1600_DIR)/synth LAYOUT_DIR=$(G1600_LAYOUT_DIR) VIEWS_DIR=$(G1600_DIR)/views \
   RTL="$(ECO1_RTL)" FUNC_SDC=$(G1600_SDC) FLOORPLAN_SCRIPT=flow/floorplan_fixed.tcl \
   LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_SETTINGS_READS=$(LAYOUT_SETTINGS) \
-  PLACE_SCRIPT=flow/place_spares.tcl PLACE_EXTRA="flow/place_spares.tcl flow/spares.tcl" \
+  PLACE_SCRIPT=flow/place_1600.tcl PLACE_EXTRA="flow/place_1600.tcl flow/spares.tcl" \
   ROUTE_SCRIPT=flow/route_spares.tcl ROUTE_EXTRA="flow/route_spares.tcl flow/spare_ties.tcl"
 G1600_MAKE = $(MAKE) $(G1600_SETTINGS)
 
@@ -421,11 +421,11 @@ eco2-checks: $(ECO2_LAYOUT_DIR)/final.odb $(ECO2_NETLIST)
 	SPARE_DEF=$(ECO2_LAYOUT_DIR)/final.def SPARE_USE=any $(OPENROAD) -exit -no_init scripts/check_spares.tcl
 	$(MAKE) eco2-clock-wiring eco2-clock-wiring-fails
 
-# ECO 2 alone: reference, layout, views, sign-off and the own checks
+# ECO 2 alone, on a built 1.6 GHz database: reference, layout, views, sign-off and the own checks
 eco2-signoff:
-	$(MAKE) eco2-synth eco2-layout eco2-views
+	$(MAKE) eco2-src eco2-synth eco2-layout eco2-views
 	$(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco2
-	$(MAKE) eco2-checks eco2-equiv
+	$(MAKE) eco2-checks eco2-equiv eco2-cross eco2-cross-bad
 
 # Checks
 # The checks of a routed layout take the 1.2 database unless a caller names another layout folder
@@ -499,7 +499,7 @@ context-equiv:
 # step takes a pinned share of the 15 cores. The layout's checks start once the ECO stage is built.
 CI_LOGS = $(BUILD)/ci
 CI_CORES = 6
-CI_BRANCHES = function gates layout early checks equiv eco1 g1600
+CI_BRANCHES = function gates layout early checks equiv eco1 g1600 eco2
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_ECO1_FUNCTION = lock,design,bench
 CI_G1600_ABSTRACT = scripts/compare_abstract.sh views/$(TOP)_1600.lef views/$(TOP)_1600_pins.csv \
@@ -510,7 +510,7 @@ ci_step = echo "ci: $(1)"; start=$$(date +%s); $(2) || exit 1; echo "ci: $(1) to
 
 ci:
 	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	$(MAKE) eco1-src
+	$(MAKE) eco1-src eco2-src
 	$(MAKE) -j $(words $(CI_BRANCHES)) $(addprefix ci-,$(CI_BRANCHES))
 	@cat $(CI_LOGS)/times.txt
 
@@ -556,6 +556,14 @@ ci-steps-g1600:
 	@$(call ci_step,routed 1.6 GHz database,$(G1600_MAKE) check-routed)
 	@$(call ci_step,1.6 GHz early sign-off,$(SIGNOFF) run signoff/$(TOP)_1600.toml -j 2 --early $(G1600_LAYOUT_DIR)/detail.def --out $(SIGNOFF_DIR)/ci_g1600_early)
 	@$(call ci_step,1.6 GHz equivalence,$(MAKE) g1600-equiv EQUIV_THREADS=4)
+	@$(call ci_step,spare cells and the check on a copy without one group,$(MAKE) g1600-spares g1600-spares-fails)
+	@$(call ci_step,ECO 2 reference and metal-only stage,$(MAKE) eco2-synth eco2-layout)
+	@$(call ci_step,ECO 2 frozen check,$(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml -j 2 --only frozen --out $(SIGNOFF_DIR)/ci_eco2_frozen)
+	@$(call ci_step,ECO 2 clock wiring and its failing copy,$(MAKE) eco2-clock-wiring eco2-clock-wiring-fails)
+	@$(call ci_step,ECO 2 equivalence,$(MAKE) eco2-equiv EQUIV_THREADS=4)
+
+ci-steps-eco2:
+	@$(call ci_step,function of laoag_sidx_1600_eco2,$(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml -j $(CI_CORES) --only $(CI_ECO1_FUNCTION) --out $(SIGNOFF_DIR)/ci_eco2_function)
 
 ci-steps-eco1:
 	@$(call ci_step,ECO layout,$(MAKE) eco1-layout)
@@ -568,7 +576,8 @@ SIGNOFF_FLAGS ?=
 
 # The views come first, since the sign-off holds the committed ones equal to them. Release 1.2
 # is built and signed off first, then ECO 1 is applied to its database and signed off as 1.3,
-# and last the 1.6 GHz grade is built from the patched copy and signed off.
+# then the 1.6 GHz grade is built from the patched copy with its spare cells and signed off, and
+# last ECO 2 is made on its spares and signed off.
 signoff:
 	$(MAKE) layout $(LAYOUT_DIR)/power_sources.toml
 	@cmp -s $(LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
@@ -578,6 +587,7 @@ signoff:
 	$(MAKE) check-targets check-routed check-clock-tree hold-buffers xcheck-netlist slvt scan-shift views-readback-fails slot-gates context-equiv
 	$(MAKE) eco1-signoff
 	$(MAKE) g1600-signoff
+	$(MAKE) eco2-signoff
 
 # ECO 1 alone, on a built 1.2 database
 eco1-signoff:

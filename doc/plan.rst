@@ -1482,3 +1482,210 @@ registers arrive within 12.4 ps of the mean register clock at SS, inside
 the bar of 31.25 ps. SLVT is 20.42% of the final cells. The static IR drop
 of 0.61% and the power at the workload of 132.1 mW at TT rest on the
 SRAMs' typical-only views and are estimates.
+
+Release 1.5: spare cells and ECO 2
+==================================
+
+A block that has gone to masks can take a late fix only in its metal
+layers, and only if its layout already holds unused gates. Release 1.5
+gives the 1.6 GHz grade a field of spare cells and signs that layout off as
+``laoag_sidx_1600``, under the grade's locked limits and with 1.4's die,
+pins, grid, macros, function (ID version 2), abstract and pin order. It then
+makes one functional change, ECO 2, on those spares with new wires and vias
+alone, and signs the result off as ``laoag_sidx_1600_eco2``. The 1.45 GHz
+grade does not change.
+
+Spare cells
+-----------
+
+The grade's place stage (``flow/place_1600.tcl``) runs the spare step,
+``flow/spares.tcl``, right after global placement, before scan stitching,
+the repairs and the tree. It takes the standard-cell area from the rows,
+which the floorplan cuts around the macros and their halos, and lays a grid
+of about 20 x 20 um over each band of rows, centred in it. The centre band
+of this floorplan (199.58 x 130.14 um) takes 10 x 7 groups at a pitch of
+19.96 x 18.59 um. Each group sits on two rows at the nearest spot to its
+grid point that is clear of taps.
+
+.. list-table:: One spare group (all SLVT)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Inputs held by
+   * - INVx2
+     - 2
+     - TIELO
+   * - NOR2x1
+     - 3
+     - TIELO
+   * - OR2x2, XOR2x1, BUFx4f
+     - 1 each
+     - TIELO
+   * - NAND2x1
+     - 3
+     - TIEHI
+   * - AND2x2, AOI22x1, OAI21x1
+     - 1 each
+     - TIEHI
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     -
+
+The spares are SLVT because a metal-only change cannot resize a cell or
+change its threshold later, and a patch next to a path with 30 ps to spare
+at 625 ps cannot use a slower cell than the logic around it. Their names
+start with ``spare_``. They are fixed and dont_touch, so scan, the repairs,
+the tree and hold repair leave them alone, and their outputs stay
+unconnected. With three NAND2 and three NOR2 and a tie of each sense, one
+group can build a 2-input gate of any sense or a 4-input AND.
+
+Routing blockages on M1, V1 and M2 over every spare input pin keep other
+nets off them, so that an ECO can reach any spare pin without moving a held
+wire. The tie nets must reach those pins all the same, so the grade's route
+stage (``flow/route_spares.tcl``) passes them over while it routes every
+other net, then routes them alone with the blockages lifted and every other
+net held, and puts the blockages back cut around the tie wires with twice
+the layer's spacing. The router's check takes any wire inside a blockage
+for a short, even one of the pin's own net, hence the cut. Routed first and
+then held, the tie nets left spacing faults on M2 that the router could not
+clear.
+
+There is no spare flop. A spare flop would be a sink of one branch of the
+clock tree, while a descriptor's state sits in the context slots behind
+their own slot gates, so it could not serve a change of the lanes. A change
+that needs new state cannot be made in metal on this layout.
+
+``make g1600-spares`` checks the final layout: the cells of every group by
+type, the largest distance from any standard cell to the nearest group
+(15 um limit) and, more than 20 um inside the band, to the third nearest
+(23 um limit; a cell on a column line half way between two groups has its
+third group about 22 um away, and groups sit a few sites off their grid
+points where taps are in the way), every input of an unused spare on its
+group's tie, every output unconnected, and a blockage piece or the pin's
+own tie wire on each of M1, V1 and M2 over every unused input.
+``make g1600-spares-fails`` removes one group from a copy and sees the
+check fail.
+
+ECO 2: descriptors whose TTL has run out
+----------------------------------------
+
+The header editor must send a packet whose top label's TTL is 0 or 1 to the
+slow path for a time-exceeded reply, and up to version 2 the block expands
+it first. From ECO 2 on (ID version 3), a descriptor with ``lse_count`` 1 to
+4 whose active LSE has TTL 0 or 1 leaves with result 5, EXPIRED. It reads no
+table, and its output is that of PASS: input LSEs 0 to n-1 unchanged,
+out_count n, replaced n, egress and next_hop 0, recirculate 0, pass
+unchanged. Its latency is that of a descriptor that reads no table, 3 cycles
+in an empty lane and max(3, t - a) behind an older one. EXPIRED descriptors
+count as accepted and emitted, and not as INVALID. The ID register reads
+0x51D0_0304.
+
+.. list-table:: Classification order by version
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Step
+     - Version 2 (1.45 GHz grade, 1.6 GHz before ECO 2)
+     - Version 3 (1.6 GHz after ECO 2)
+   * - 1
+     - ``lse_count`` 0 gives PASS
+     - ``lse_count`` 0 gives PASS
+   * - 2
+     - ``lse_count`` 5 to 7 give INVALID
+     - ``lse_count`` 5 to 7 give INVALID
+   * - 3
+     - Active label below 16 gives PASS
+     - Active TTL 0 or 1 gives EXPIRED
+   * - 4
+     - The ranges, as in Classification
+     - Active label below 16 gives PASS
+   * - 5
+     -
+     - The ranges, as in Classification
+
+For example, label 20 in the global range with ``lse_count`` 2 and TTL 1
+leaves as EXPIRED after 3 cycles with its two LSEs, while the same
+descriptor with TTL 2 reads the table as before, and with ``lse_count`` 6 it
+is INVALID.
+
+The change needs no new state. The classifier holds the active LSE's TTL in
+its input register (``in_desc[7:0]``), so gating the binding and adjacency
+allocations, and with them the table request, by the test ``TTL[7:1] == 0``
+makes an expired descriptor one that reads no table and keeps its input
+LSEs, exactly as PASS does. The result is recoded after MERGE1, on the
+output buffer's data input, from ``merge_result``, ``merge_count`` and the
+TTL in ``merge_lse``, which are all register outputs: where the result is
+PASS, the count is not 0 and the TTL is 0 or 1, the buffer takes 5. A recode
+before MERGE1 would read the TTL of the next descriptor, since MERGE1's
+registers load the count and LSE at the same edge as the result. The recode
+is off the ``hdr_ready`` select, the grade's tightest path. The INVALID
+counter compares the whole result code, so code 5 does not count there. The
+ID's version is a constant in the read data.
+
+The sources follow ECO 1's scheme. ``eco/eco2`` holds ``rtl.patch``,
+``model.patch`` and ``tb.patch``, which make applies on top of ECO 1's to a
+copy under ``build/eco2/src``. The RTL patch gates the allocations in the
+classifier and recodes the result at the output buffer's data input, and
+the copy, synthesized at 625 ps with the unchanged script, is ECO 2's
+reference netlist. The bench patch is written from this specification
+alone. It changes one stimulus, which the function forces: the latency
+run's probes and every other probe whose cycle count is judged draw the
+active TTL from 2 up, since an expired probe would leave after 3 cycles and
+spoil the latency and bank-access figures. It adds cases on every lane in
+the existing runs: TTL 0 and 1 in each range and below 16, with
+``lse_count`` 0 and 5 to 7, behind one- and two-entry descriptors, expired
+and live descriptors back to back, one bank driven by expired descriptors
+from all lanes (no conflict counted), counters, and ID. TTL 2 and up are not
+expired. Random traffic keeps its random TTL, so EXPIRED also appears there.
+
+The metal-only stage
+--------------------
+
+``flow/eco2.tcl`` takes a copy of the 1.6 GHz final database with spares
+and writes ``build/eco2/layout``. Every cell of the start keeps its master
+and place. The patch is made of spare cells alone, each taken from the
+nearest group that still has a free cell of its kind:
+
+* In each lane the seven TTL bits of the input register are joined where
+  they lie. Where the placer spread a lane's bits over both ends of the
+  stripe, each cluster is joined locally and its result reaches the cut
+  points through a spare buffer, and each bit is tapped at its register or
+  behind a buffer it already drives, whichever arrives first near the cut
+  points.
+* The cut points are the nets that equal an allocation, their OR or
+  ``new_valid``, or a complement, found by evaluating the lane's logic on
+  random patterns. They are taken by the setup slack that a cut would leave
+  until every such net is covered, that is, it is a cut point or each path
+  from it to a register, macro or port passes through one, and gated with an
+  AND2 or OR2 spare on the driving cell's input with most slack.
+* At each output buffer, the recode clears the complement of result bits 0
+  and 2 where the expiry term holds, with AND2 spares on the two
+  ``merge_result`` QN nets. The scan path from those registers stays as it
+  is.
+* The ID's bit 8 takes bit 9's data input where a read of address 0 that
+  owns no handshake is answered, on NAND2, NOR2, INV, OR2 and XOR2 spares.
+
+The stage removes the blockages over the spares it uses, routes the logic
+nets it changed first with the other spares' blockages in place and every
+other net held, then routes the tie nets of the groups it used alone under
+their lifted blockages, and puts those back cut around the new wires. New
+wires stay on M1 to M4. Clock nets are never freed or routed again. A held
+net that the router's markers name may be freed and routed again, and is
+named in the record. Before the first routed run, the stage was run to its
+plan (``make eco2-plan``), which times the patch with each new net loaded
+as 22 um of wire, or as its pins' half-perimeter where that is longer, on
+the start's extracted wires.
+
+``signoff/laoag_sidx_1600_eco2.toml`` takes the locked limits of
+``laoag_sidx_1600_eco2`` and names the start, the 1.6 GHz final DEF with
+spares, for the frozen check of base layers, ports, pins, pin order,
+outline and clock tree. Its own targets were set from the plan before the
+first routed run: no cell added, removed, resized or moved, at most 400
+nets routed again (the plan's 341 and up to 59 freed neighbours), and the
+masks the patch does not need frozen. The layers were first V4 to M7. The
+first routed run showed that the router takes a changed net's old wire out
+whole, and some of the nets the patch joins had wire on M5 and M6, so only
+V6 and M7 stay frozen. ``make eco2-clock-wiring`` sees every clock net with
+the start's pins and wiring, and fails on a copy with one clock wire moved.
