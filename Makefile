@@ -71,14 +71,12 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 TIMED = flow/timing.tcl flow/constraints.tcl $(FUNC_SDC) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_READS)
 TWO_CORNERS = flow/corners.tcl $(TIMED)
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-# The 1.6 GHz grade places its spare cells, routes their tie nets after every other net and
-# repairs twice where once leaves setup short, with scripts of its own for those stages.
+# A grade with spare cells places them right after global placement and routes their tie nets
+# after every other net, with scripts of its own for those two stages.
 PLACE_SCRIPT ?= flow/place.tcl
 ROUTE_SCRIPT ?= flow/route.tcl
-FINAL_SCRIPT ?= flow/eco.tcl
 PLACE_EXTRA ?=
 ROUTE_EXTRA ?=
-FINAL_EXTRA ?=
 inputs_floorplan = $(NETLIST) $(FLOORPLAN_SCRIPT) flow/libraries.tcl
 inputs_macros = $(LAYOUT_DIR)/floorplan.odb flow/macros.tcl flow/macro_placement.tcl
 inputs_taps = $(LAYOUT_DIR)/macros.odb flow/taps.tcl flow/utilization.tcl
@@ -91,11 +89,11 @@ inputs_detail = $(LAYOUT_DIR)/scan_stitch.odb flow/detail.tcl flow/libraries.tcl
 inputs_cts = $(LAYOUT_DIR)/detail.odb flow/cts.tcl flow/hold_repair.tcl flow/utilization.tcl $(TWO_CORNERS)
 inputs_groute = $(LAYOUT_DIR)/cts.odb flow/groute.tcl flow/hold_repair.tcl $(TWO_CORNERS)
 inputs_route = $(LAYOUT_DIR)/groute.odb flow/route.tcl $(ROUTE_EXTRA) flow/utilization.tcl $(TWO_CORNERS)
-inputs_final = $(LAYOUT_DIR)/route.odb flow/eco.tcl $(FINAL_EXTRA) flow/eco_route.tcl flow/hold_repair.tcl flow/utilization.tcl $(TWO_CORNERS)
+inputs_final = $(LAYOUT_DIR)/route.odb flow/eco.tcl flow/eco_route.tcl flow/hold_repair.tcl flow/utilization.tcl $(TWO_CORNERS)
 script_floorplan = $(FLOORPLAN_SCRIPT)
 script_place = $(PLACE_SCRIPT)
 script_route = $(ROUTE_SCRIPT)
-script_final = $(FINAL_SCRIPT)
+script_final = flow/eco.tcl
 
 # Static pattern rules: make chains one implicit rule at most once, so on a clean checkout
 # a pattern rule could not build detail.odb from scan_stitch.odb from place.odb.
@@ -238,7 +236,6 @@ G1600_SETTINGS = SYNTH_DIR=$(G1600_DIR)/synth LAYOUT_DIR=$(G1600_LAYOUT_DIR) VIE
   RTL="$(ECO1_RTL)" FUNC_SDC=$(G1600_SDC) FLOORPLAN_SCRIPT=flow/floorplan_fixed.tcl \
   LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_SETTINGS_READS=$(LAYOUT_SETTINGS) \
   PLACE_SCRIPT=flow/place_spares.tcl PLACE_EXTRA="flow/place_spares.tcl flow/spares.tcl" \
-  FINAL_SCRIPT=flow/eco_1600.tcl FINAL_EXTRA=flow/eco_1600.tcl \
   ROUTE_SCRIPT=flow/route_spares.tcl ROUTE_EXTRA="flow/route_spares.tcl flow/spare_ties.tcl"
 G1600_MAKE = $(MAKE) $(G1600_SETTINGS)
 
