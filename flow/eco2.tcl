@@ -232,9 +232,10 @@ proc lane_registers {lane} {
   return $found
 }
 
-# The router follows the edits from here. The patch is routed on M1 to M4, which leaves the
-# masks from V4 up as they are.
-set_routing_layers -signal M2-M4 -clock M4-M7
+# The router follows the edits from here. The patch is routed on M1 to M6: the nets it joins
+# had wire up to M6, which goes with them, so those masks change anyway, while V6 and M7 stay.
+# A haul of 180 um on M2 alone took 190 ps in the first routed run.
+set_routing_layers -signal M2-M6 -clock M4-M7
 global_route -start_incremental
 
 # Spare cells
@@ -314,11 +315,16 @@ proc take_spare {kind x y} {
   return $inst
 }
 # add_gate NAME KIND {PIN NET ...} ?ANCHORS? ?ANCHORS_ONLY?: the spare nearest to the drivers of
-# its inputs and the anchor cells (or to the anchors alone) moves its inputs from its tie net to
-# the nets given, and its output drives a new net, which is returned.
+# its inputs and the anchor cells (or to the anchors alone, or to a point {x y}) moves its inputs
+# from its tie net to the nets given, and its output drives a new net, which is returned. Inputs
+# not given stay on the tie.
 proc add_gate {name kind inputs {anchors {}} {anchors_only 0}} {
   set nets [lmap {pin net} $inputs {set net}]
-  lassign [centre_of [expr {$anchors_only ? {} : $nets}] $anchors] x y
+  if {[llength $anchors] == 2 && [string is integer -strict [lindex $anchors 0]]} {
+    lassign $anchors x y
+  } else {
+    lassign [centre_of [expr {$anchors_only ? {} : $nets}] $anchors] x y
+  }
   set inst [take_spare $kind $x $y]
   regexp {^(spare_[^_]+)_} [$inst getName] -> group
   dict set ::touched_groups $group 1
@@ -523,7 +529,8 @@ proc and_tree {name literals wanted {anchors {}}} {
     set index 0
     foreach group [clusters $literals $reach] {
       lassign [local_tree ${name}_g$index $group] net sense
-      if {[distance [driver_point $net] $target] > $reach} {
+      set source [driver_point $net]
+      if {[distance $source $target] > $reach} {
         set net [add_gate ${name}_haul$index BUF [list A $net]]
       }
       lappend results [list $net $sense]
@@ -599,7 +606,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   foreach cut $cuts {
     set cell [[driver [lindex $cut 1]] getInst]
     foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
         start_slack [$cell getName]/[[$iterm getMTerm] getName]
       }
     }
@@ -616,6 +623,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
       [expr {$positive ? "true      " : "complement"}] $slack $arrival $loads]
   }
 }
+
+# Start slacks of the output buffer and ID pins that the patch joins, before any edit
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach bit {0 2} {
+    start_slack [[register "g_lane\[$lane\].u_push.merge_result\[$bit\]"] getName]/QN
+  }
+}
+start_slack [[register "u_apb.apb_prdata\[8\]"] getName]/D
 
 # Values of nets with the given cut points gated, the term on where HALF is 0, as forced values
 proc gated_values {cuts live half} {
@@ -726,10 +741,11 @@ proc register_values {forced nets} {
   set ::forced {}
   return $result
 }
+
 # The classifier's expiry in true sense, made once a lane needs it
 proc expired_net {lane live} {
   if {$::expired eq ""} {
-    set ::expired [add_gate lane${lane}_expired INV [list A $live]]
+    set ::expired [add_gate lane${lane}_expired INV [list A $live] [list [[driver $live] getInst]] 1]
   }
   return $::expired
 }
@@ -745,8 +761,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
   # Choice of cut points
   # Every candidate, gated, gives the registers, macro inputs and ports that the candidates reach
-  # their new values; that is the aim, on
-  # random patterns with the term on half of them. Candidates are then taken by the setup slack
+  # their new values; that is the aim, on random patterns with the term on half of them.
+  # Candidates are then taken by the setup slack
   # that the cut would leave, the lower of the old path's less a gate and the new path's (the
   # candidate's required time less the term's arrival and a gate), until every candidate is
   # covered and the ends reach the aim; a cut that the others make needless is dropped again.
@@ -783,6 +799,15 @@ for {set lane 0} {$lane < 4} {incr lane} {
   foreach entry $chosen {
     note [format "lane %d cut chosen: %s, estimated slack %.1f ps (term at %.1f ps)" $lane [[lindex $entry 1 1] getName] [lindex $entry 0] $live_arrival]
   }
+
+  # The term reaches cut points tens of um apart, which a NAND2 alone drives with slews of over
+  # 200 ps (275 ps through lane 1's last gate in the first routed run), so a spare buffer by the
+  # cut points drives it.
+  if {[llength $chosen] > 1} {
+    set live [add_gate lane${lane}_ttl_drive BUF [list A $live] \
+      [lsort -unique [lmap entry $chosen {[driver [lindex $entry 1 1]] getInst}]] 1]
+  }
+
 
   # Cut points from the registers outward. Each is evaluated with the term forced off and on:
   # off, it must keep its old value; on, a net that already shows its new value takes it from a
@@ -888,7 +913,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # MERGE1 holds the result, count and active LSE of the descriptor that the output buffer takes
 # next. Where the result is PASS, the count is not 0 and the TTL is 0 or 1, the buffer's data input
 # takes EXPIRED (5): result bits 0 and 2 are set, which on QN means that their complements are
-# cleared. The scan path from each QN stays as it is.
+# cleared. The TTL bits often lie far from the result registers, so their AND arrives last and
+# goes straight into the recode, an AOI22 whose fourth input stays on its TIEHI:
+# ~(result_pass_and_count & ttl_out | result_bit) is the new complement of the bit. The scan
+# path from each QN stays as it is.
 for {set lane 0} {$lane < 4} {incr lane} {
   set push "g_lane\[$lane\].u_push"
   set result_cells [list [register "$push.merge_result\[0\]"] [register "$push.merge_result\[2\]"]]
@@ -898,14 +926,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend result_low [tap [inverted "$push.merge_result\[$bit\]"] 1 $target]
   }
   set count_any [and_tree lane${lane}_count [lmap bit {0 1 2} {tap [inverted "$push.merge_count\[$bit\]"] 1 $target}] 0]
-  set literals [concat $result_low [list [list $count_any 1]] [ttl_live "$push.merge_lse" $target]]
-  set keep [and_tree lane${lane}_expiry $literals 0 $result_cells]
+  set passing [and_tree lane${lane}_pass [concat $result_low [list [list $count_any 1]]] 1 $result_cells]
+  set ttl_out [and_tree lane${lane}_ttl_out [ttl_live "$push.merge_lse" $target] 1 $result_cells]
   set gates {}
   foreach bit {0 2} {
     set old [inverted "$push.merge_result\[$bit\]"]
     set loads [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] in {SI SE} ? [continue] : [$iterm getInst]}}]
-    set new [add_gate lane${lane}_result$bit AND2 [list A $old B $keep] $loads]
-    set gate [lindex [dict keys $used] end]
+    set bit_true [add_gate lane${lane}_result${bit}_true INV [list A $old] [list [register "$push.merge_result\[$bit\]"]]]
+    set new [add_gate lane${lane}_result$bit AOI22 [list A1 $passing A2 $ttl_out B1 $bit_true] $loads]
     set own [lmap inst [dict keys $used] {set inst}]
     move_loads $old $new $own
     lappend patched_pins [list lane${lane}_result$bit [[register "$push.merge_result\[$bit\]"] getName]/QN \
@@ -994,16 +1022,6 @@ proc half_perimeter {net} {
   }
   return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
 }
-set long_nets 0
-foreach net [dict keys $touched] {
-  if {[string match eco2_* [$net getName]]} {
-    set length [expr {max(22.0, [half_perimeter $net])}]
-    if {$length > 22.0} {
-      incr long_nets
-    }
-    set_load [expr {$length * 0.173323}] [get_nets [$net getName]]
-  }
-}
 proc spare_slacks {} {
   set result {}
   foreach inst [dict keys $::used] {
@@ -1016,12 +1034,28 @@ proc spare_slacks {} {
   }
   return $result
 }
-set planned [spare_slacks]
-note "new nets longer than 22 um, given their half-perimeter: $long_nets"
-note [format "patch on 22 um wires: design setup %.1f ps at SS, hold %.1f ps at FF; worst through the spares setup %.1f, hold %.1f" \
-  [sta::worst_slack -max] [sta::worst_slack -min] \
-  [tcl::mathfunc::min {*}[lmap {inst pair} $planned {lindex $pair 0}]] [tcl::mathfunc::min {*}[lmap {inst pair} $planned {lindex $pair 1}]]]
-note "spares used, setup / hold on 22 um wires (ps), and the distance of each pin to its driver or farthest load (um):"
+set wires_note "on the unrouted nets' pins alone; make eco2-plan times them on 22 um wires"
+if {$plan_only} {
+  set wires_note "on 22 um wires"
+  set long_nets 0
+  foreach net [dict keys $touched] {
+    if {[string match eco2_* [$net getName]]} {
+      set length [expr {max(22.0, [half_perimeter $net])}]
+      if {$length > 22.0} {
+        incr long_nets
+      }
+      set_load [expr {$length * 0.173323}] [get_nets [$net getName]]
+    }
+  }
+  set planned [spare_slacks]
+  note "new nets longer than 22 um, given their half-perimeter: $long_nets"
+  note [format "patch on 22 um wires: design setup %.1f ps at SS, hold %.1f ps at FF; worst through the spares setup %.1f, hold %.1f" \
+    [sta::worst_slack -max] [sta::worst_slack -min] \
+    [tcl::mathfunc::min {*}[lmap {inst pair} $planned {lindex $pair 0}]] [tcl::mathfunc::min {*}[lmap {inst pair} $planned {lindex $pair 1}]]]
+} else {
+  set planned [spare_slacks]
+}
+note "spares used, setup / hold $wires_note (ps), and the distance of each pin to its driver or farthest load (um):"
 dict for {inst entry} $used {
   lassign $entry name
   lassign [dict get $planned $inst] setup hold
@@ -1033,19 +1067,14 @@ foreach entry $patched_pins {
   note [format "  %-24s %-60s %7.1f" {*}$entry]
 }
 set worst_spare [lindex [lsort -real -index 1 [lmap {inst pair} $planned {list $inst [lindex $pair 0]}]] 0 0]
-note "worst path through the spares on 22 um wires:"
+note "worst path through the spares $wires_note:"
 report_checks -path_delay max -through [get_pins [$worst_spare getName]/Y] -fields {fanout cap slew} -digits 1 >> $report
 set patch_nets [lmap net [dict keys $touched] {expr {[$net getSigType] in {POWER GROUND} ? [continue] : $net}}]
 note "nets the patch touches: [llength $patch_nets], of which [llength [lmap net $patch_nets {expr {[regexp {^spare_.*_(lo|hi)$} [$net getName]] ? $net : [continue]}}]] tie nets"
+
 if {$plan_only} {
   exit
 }
-foreach net [dict keys $touched] {
-  if {[string match eco2_* [$net getName]]} {
-    set_load 0 [get_nets [$net getName]]
-  }
-}
-
 # Wiring of a net by layer, as text, to tell which layers an ECO changed
 proc wiring_of {net} {
   set result {}
@@ -1156,7 +1185,7 @@ foreach net $tie_nets {
 set freed_neighbours {}
 set reach [expr {round(1.0 * $dbu)}]
 for {set round 1} {1} {incr round} {
-  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M4 \
+  detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M6 \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1 {*}$::tool_options(detailed_route)
   set named [lmap net [eco_marker_nets $drc_report] {expr {[dict exists $held $net] ? $net : [continue]}}]
   set freed [lsort -unique [concat $named [eco_held_near $held [eco_marker_boxes $drc_report] $reach]]]
@@ -1213,7 +1242,7 @@ foreach net $tie_nets {
   $net clearSpecial
 }
 set tie_report $eco_dir/route_ties_drc.rpt
-detailed_route -output_drc $tie_report -bottom_routing_layer M1 -top_routing_layer M4 \
+detailed_route -output_drc $tie_report -bottom_routing_layer M1 -top_routing_layer M6 \
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1 {*}$::tool_options(detailed_route)
 set file [open $tie_report]
 set tie_violations [regexp -all -line {^\s*violation type} [read $file]]

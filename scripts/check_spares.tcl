@@ -149,7 +149,8 @@ report nearest [expr {$worst_nearest <= $nearest_limit}] [format "%d standard ce
 report third [expr {$worst_third_inner <= $third_limit}] [format "largest distance to the third nearest group %.1f um more than %.0f um inside the band (limit %.1f um), %.1f um over all cells" \
   $worst_third_inner $edge_margin $third_limit $worst_third]
 
-# Inputs tied, outputs unconnected; a used spare has its output connected and no tie left
+# Inputs tied, outputs unconnected; a used spare has its output connected, and may keep an input
+# on its group's tie as a constant
 set untied {}
 set driven {}
 set half_used {}
@@ -182,14 +183,15 @@ dict for {group insts} $groups {
       if {$tied != $inputs} {
         lappend untied [$inst getName]
       }
-    } elseif {$tied == 0} {
-      incr used
     } else {
-      lappend half_used [$inst getName]
+      incr used
+      if {$tied} {
+        lappend half_used [$inst getName]
+      }
     }
   }
 }
-report tied [expr {![llength $untied] && ![llength $half_used]}] "unused spares with an input not on their group's tie: [llength $untied] [lrange $untied 0 4]; used spares still on a tie: [llength $half_used] [lrange $half_used 0 4]"
+report tied [expr {![llength $untied]}] "unused spares with an input not on their group's tie: [llength $untied] [lrange $untied 0 4]; used spares that keep an input on the tie as a constant: [llength $half_used]"
 report used [expr {$use eq "any" || $used == 0}] "$used spares drive a net ([expr {$use eq "any" ? "allowed" : "none allowed"}])"
 
 # Blockages on M1, V1 and M2 over every input pin of an unused spare, cut around its tie wire:
