@@ -17,10 +17,10 @@ name = "fakeram7_256x32"
 model = ["build/eco2/src/tb/models/fakeram7_256x32.v"]
 
 # The start is the 1.6 GHz final layout with spares. The limits keep its base layers, ports, pins,
-# pin order, outline and clock tree. The patch is routed on M1 to M4, and V6 and M7 stay. V4 to
-# M6 were to stay as well, but the first routed run showed that the router takes out a changed
-# net's old wire whole, and 44 of the nets the patch joins had wire on M5 (22 on M6), so those
-# masks change with them (runs/eco2.rst).
+# pin order, outline and clock tree. V6 and M7 stay. V4 to M6 were to stay as well, but the first
+# routed run showed that the router takes out a changed net's old wire whole, and 44 of the nets
+# the patch joins had wire on M5 (22 on M6), so those masks change with them; the patch has since
+# been routed on M1 to M6 (runs/eco2.rst).
 [frozen]
 start = "build/g1600/layout/final.def"
 layers = ["V6", "M7"]
