@@ -395,3 +395,58 @@ testbench run or the layout run that covers it.
      - Minor
      - The limits bound the die's width and height from both sides.
      - the goals ``die_width_um`` and ``die_height_um`` of laoag_sidx_1600
+   * - R34
+     - A recode of PASS to EXPIRED before MERGE1 reads another descriptor's
+       TTL, since MERGE1's own ``merge_count`` and ``merge_lse`` load at
+       the same edge as ``merge_result``. Recoding from the context
+       buffer's read mux instead puts about six gate levels into groups
+       with 30 to 40 ps to spare.
+     - Serious
+     - The recode sits after MERGE1, on the output buffer's data input,
+       from ``merge_result``, ``merge_count`` and ``merge_lse``, all
+       register outputs and off the ``hdr_ready`` select. The RTL patch is
+       written at the same point, and the spares are SLVT.
+     - the ECO 2 bench's alternating expired and live descriptors on every
+       lane (``test=latency``), and the ECO stage's timing of every patched
+       pin (``runs/eco2.rst``)
+   * - R35
+     - Routing with every other net held stopped at router violations
+       behind held wires in ECO 1's first trial, and fixed spares cannot
+       move to free sites. The ECO round also frees held nets near a marker
+       without a type filter, so a clock net could be routed again, which
+       the frozen clock-tree item does not see.
+     - Serious
+     - Blockages on M1, V1 and M2 over every spare input from the spare
+       step on, removed by the ECO only over the spares it uses. Clock
+       nets are never freed, freed neighbour nets are named and counted,
+       and an own check sees every clock net's wiring unchanged.
+     - the ECO stage's router figures and ``make eco2-clock-wiring`` with
+       its failing copy
+   * - R36
+     - ECO 2 had no targets of its own, so a run that routes thousands of
+       untouched nets again still passes the locked frozen items.
+     - Serious
+     - Targets set from the patch before the first routed run: no cell
+       added, removed, resized or moved, at most 400 nets routed again, and
+       frozen layers. The layers were narrowed to V6 and M7 after that run,
+       with the reason in the configuration and the record.
+     - the sign-off's goals and frozen check of laoag_sidx_1600_eco2
+   * - R37
+     - The patch is about 105 gates, not 50, and a group with only a TIELO
+       cannot turn an OAI21 into a NOR2 or an XOR2 into an inverter.
+     - Minor
+     - Groups of 16 cells with a TIEHI, three NAND2 and three NOR2, every
+       standard cell within about 22 um of three groups, and the patch
+       timed before the first routed run with each new net loaded as at
+       least 22 um of wire.
+     - ``make g1600-spares`` (distances) and ``make eco2-plan``
+   * - R38
+     - The bench's random TTL spoils the bank-access figure under ECO 2: an
+       expired probe among the latency run's single-entry probes leaves
+       after 3 cycles, and the worst extra cycles become 8 against the
+       locked 4.
+     - Minor
+     - The ECO 2 bench patch draws the TTL of every timed probe from 2 up,
+       states it as the one stimulus change the function forces, and tests
+       TTL 0 and 1 in cases of its own. Random traffic keeps its random TTL.
+     - the ECO 2 bench at seeds 1 to 12 and ``make eco2-cross``

@@ -710,6 +710,52 @@ clock. It reads 0.61% (estimate). The grade's power at the workload is
 sequential, 6.5 mW combinational and 5.8 mW in the clock tree, against
 123.0 mW for release 1.3 at 1.45 GHz.
 
+Release 1.5: spares and ECO 2
+=============================
+
+Release 1.5 lays the 1.6 GHz grade out again with a field of spare cells and
+then makes ECO 2 on it in metal only (design specification, section Release
+1.5). Both drop in for 1.4: the die, pins, macro places, supply straps and
+their feed points do not change, and ``views/laoag_sidx_1600.lef``,
+``views/laoag_sidx_1600_eco2.lef`` and their pin orders equal 1.3's apart
+from their first line.
+
+.. list-table:: What chip integration takes
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Block
+     - Version (ID[15:8])
+     - Views
+   * - ``laoag_sidx_1600`` with spares
+     - 2
+     - ``make g1600-views`` into ``build/g1600/views``
+   * - ``laoag_sidx_1600_eco2``
+     - 3
+     - ``make eco2-views`` into ``build/eco2/views``
+
+For version 3, chip integration takes the GDS, netlist, SPEF and timing
+models of ``build/eco2/views`` under the same file names as the other
+grades. The layout is the 1.6 GHz layout with spares, changed on M1 to M6
+and V1 to V5 alone: a chip that has taped out the grade with spares needs
+those 11 masks anew, and keeps every base layer, V6, M7 and above. The
+clock tree is untouched, so the timing models' clock insertion delay is the
+grade's.
+
+The spare field is 70 groups of 16 SLVT cells on a grid of about 20 um over
+the centre band, every standard cell within 14.1 um of a group. ECO 2 uses
+165 of the 1,120 cells. The rest stay for later fixes of the same kind, in
+logic that needs no new state, since the field holds no flop. A chip team
+that plans a metal fix of its own needs the routing blockages over the
+unused spares' inputs, which the DEF carries, and must route new wires with
+every other net held, as ``flow/eco2.tcl`` does.
+
+Both layouts miss setup at SS (``signoff/pending``): the grade with spares by
+2.5 ps on ``hdr_ready[0]`` into lane 0's output buffer, and ECO 2 by about
+50 ps on the patch's path into lane 1's request count. The chip's timing of
+the block at 1.6 GHz must take the timing models as they are, which carry
+those misses, and a chip that clocks the block below 1.6 GHz can close them.
+
 Status
 ======
 

@@ -335,7 +335,8 @@ APB-domain registers
      - ID
      - RO
      - 0x51D0_0200 + LANES
-     - [7:0] LANES, [15:8] version (2), [31:16] 0x51D0.
+     - [7:0] LANES, [15:8] version (2; 3 on the 1.6 GHz grade after ECO 2,
+       whose reset value is 0x51D0_0300 + LANES), [31:16] 0x51D0.
    * - 0x004
      - STATUS
      - RO, W1C
@@ -615,6 +616,12 @@ its reads. Software keeps lists whole by replacing them make-before-break.
   accepted, but only the range's labels from 16 up select entries. An active
   label below 16 reads no table (design specification, section
   Classification).
+* **TTL run out (version 3).** On the 1.6 GHz grade after ECO 2, a
+  descriptor with ``lse_count`` 1 to 4 whose active TTL is 0 or 1 leaves as
+  EXPIRED (5) with its LSEs unchanged and reads no table, whatever the
+  ranges hold. Software that counts results per code must expect code 5 on
+  that grade, and neither INVALID nor any other counter counts it apart
+  from ACCEPTED and EMITTED. Software tells the versions apart by ID[15:8].
 * **ADJ words.** An entry that starts a pass needs a valid ADJ word.
 * **After a reset.** After a core reset the shadow ranges still hold the last
   values, and one range commit restores the ranges in force. A table write
@@ -705,6 +712,36 @@ chains differ in length by one flop at most. All clock gates are open, the
 APB registers shift on ``clk``, and both reset pins act directly on the
 logic. In func ``scan_en`` and ``scan_mode`` are 0, and ``scan_in`` is
 ignored.
+
+
+Changes in release 1.5
+======================
+
+The 1.6 GHz grade after ECO 2 (``laoag_sidx_1600_eco2``) is version 3. A
+descriptor with ``lse_count`` 1 to 4 whose active LSE has TTL 0 or 1 leaves
+with result 5, EXPIRED, after the steps for ``lse_count`` 0 (PASS) and 5 to 7
+(INVALID) and before the step for a label below 16 (design specification,
+section Release 1.5). Its output is that of PASS, it reads no table, and its
+latency is that of a descriptor that reads no table (3 cycles in an empty
+lane, otherwise right after the older descriptor of its lane). It counts in
+ACCEPTED and EMITTED and not in INVALID. ID reads 0x51D0_0300 + ``LANES``
+(0x51D0_0304). Ports, pins, the other results, latencies, throughput, the
+other registers, the outcomes where requests meet and the effect of each
+reset are as in version 2. The 1.45 GHz grade and the 1.6 GHz grade before
+ECO 2 stay at version 2.
+
+.. list-table:: Result code added in version 3
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Meaning
+   * - 5
+     - EXPIRED
+     - The active LSE's TTL is 0 or 1 and ``lse_count`` is 1 to 4. The
+       stack is unchanged, as for PASS, and the header editor sends the
+       packet to the slow path for a time-exceeded reply.
 
 
 Changes from release 1.3
