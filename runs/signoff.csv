@@ -38,7 +38,7 @@ laoag_sidx_1600,setup_slack_ns,0.005726
 laoag_sidx_1600,synth_cells,63476
 laoag_sidx_1600,throughput_gdesc_per_s,6.4
 laoag_sidx_1600,timed_endpoints,101716
-laoag_sidx_1600,wire_length_um,1.31405e+06
+laoag_sidx_1600,wire_length_um,1.36475e+06
 laoag_sidx_eco1,bench_bank_access_cycles,4
 laoag_sidx_eco1,bench_block_latency_cycles,7
 laoag_sidx_eco1,bench_descriptors_per_cycle,4
