@@ -306,13 +306,14 @@ g1600-checks: g1600-layout
 	  SCAN_BUILD=$(G1600_DIR)/scan
 	$(MAKE) g1600-spares g1600-spares-fails
 
-# The 1.6 GHz grade alone: layout, views, sign-off and the own checks
+# The 1.6 GHz grade alone: layout, views, sign-off and the own checks, which run whatever the
+# sign-off's verdict
 g1600-signoff:
 	$(MAKE) g1600-layout g1600-views
 	@cmp -s $(G1600_LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
 	  { echo "signoff/power_sources.toml differs from the feed points of the 1.6 GHz grid"; exit 1; }
-	$(SIGNOFF) run signoff/$(TOP)_1600.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/g1600
-	$(MAKE) g1600-checks g1600-abstract g1600-abstract-fails g1600-equiv
+	status=0; $(SIGNOFF) run signoff/$(TOP)_1600.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/g1600 || status=1; \
+	$(MAKE) g1600-checks g1600-abstract g1600-abstract-fails g1600-equiv || status=1; exit $$status
 
 # ECO 2 on the 1.6 GHz grade (release 1.5)
 # The patches in eco/eco2 apply on top of ECO 1's to a copy of the sources, which is synthesized
@@ -424,8 +425,8 @@ eco2-checks: $(ECO2_LAYOUT_DIR)/final.odb $(ECO2_NETLIST)
 # ECO 2 alone, on a built 1.6 GHz database: reference, layout, views, sign-off and the own checks
 eco2-signoff:
 	$(MAKE) eco2-src eco2-synth eco2-layout eco2-views
-	$(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco2
-	$(MAKE) eco2-checks eco2-equiv eco2-cross eco2-cross-bad
+	status=0; $(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco2 || status=1; \
+	$(MAKE) eco2-checks eco2-equiv eco2-cross eco2-cross-bad || status=1; exit $$status
 
 # Checks
 # The checks of a routed layout take the 1.2 database unless a caller names another layout folder
@@ -586,8 +587,7 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) check-targets check-routed check-clock-tree hold-buffers xcheck-netlist slvt scan-shift views-readback-fails slot-gates context-equiv
 	$(MAKE) eco1-signoff
-	$(MAKE) g1600-signoff
-	$(MAKE) eco2-signoff
+	status=0; $(MAKE) g1600-signoff || status=1; $(MAKE) eco2-signoff || status=1; exit $$status
 
 # ECO 1 alone, on a built 1.2 database
 eco1-signoff:

@@ -28,8 +28,10 @@ if {[file exists signoff/pending]} {
   }
   close $file
 }
+# A row keyed by the item alone, or by the build folder and the item (g1600:routed_setup_func)
 proc judged {item pass text} {
-  if {!$pass && $item in $::pending} {
+  set folder [file tail [file dirname $::layout_dir]]
+  if {!$pass && ($item in $::pending || "$folder:$item" in $::pending)} {
     report $item 2 "$text (listed in signoff/pending)"
   } else {
     report $item $pass $text
