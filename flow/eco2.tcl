@@ -1150,8 +1150,9 @@ note "blockages: $removed_blockages removed over the inputs of the spares used"
 # metal. The logic nets are routed first, with the blockages over the unused spares in place;
 # a held net that the router's markers name, or that passes within a micron of one, is freed and
 # routed again in at most three more rounds, but never a clock net or a tie net. The tie nets of
-# the groups used are then routed alone, as in the route stage: the blockages of those groups are
-# lifted, every other net is held, and the blockages go back cut around the new wires.
+# the groups used are then routed alone, as in the route stage but one tie sense at a time:
+# the blockages over that sense's pins are lifted, every other net is held, and the blockages go
+# back cut around the new wires.
 set drc_report $eco_dir/route_drc.rpt
 source flow/eco_route.tcl
 source flow/spare_ties.tcl
@@ -1207,57 +1208,66 @@ set file [open $drc_report]
 set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 
-# Tie nets of the groups used, alone
-set group_boxes {}
-foreach group [dict keys $touched_groups] {
-  set cells [lmap inst [$block getInsts] {expr {[string match ${group}_* [$inst getName]] ? $inst : [continue]}}]
-  set x0 {}
-  foreach inst $cells {
-    set box [$inst getBBox]
-    if {$x0 eq ""} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    }
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  lappend group_boxes [list $x0 $y0 $x1 $y1]
-}
-set lifted {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[inside $box $group_boxes]} {
-    lappend lifted [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbObstruction_destroy $obstruction
-  }
-}
+# Tie nets of the groups used, alone, the TIELO nets first and then the TIEHI nets
+# Each pass lifts only the blockages over the pins of its own tie nets, so that a tie net keeps
+# off the pins of the other sense; in one pass under all lifted blockages, two TIELO wires ran
+# over TIEHI pins and left them without a blockage. Each pass puts its blockages back within
+# their old boxes, which every held wire already clears, cut around the wires routed so far.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     $net setSpecial
     dict set held $net 1
   }
 }
-foreach net $tie_nets {
-  $net clearSpecial
+set tie_violations 0
+set lifted_count 0
+set carved 0
+foreach sense {lo hi} {
+  set pass_nets [lmap net $tie_nets {expr {[string match *_$sense [$net getName]] ? $net : [continue]}}]
+  if {![llength $pass_nets]} {
+    continue
+  }
+  set pin_boxes {}
+  foreach net $pass_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set lifted {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[inside $box $pin_boxes]} {
+      lappend lifted [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  foreach net $pass_nets {
+    $net clearSpecial
+  }
+  set tie_report $eco_dir/route_ties_${sense}_drc.rpt
+  detailed_route -output_drc $tie_report -bottom_routing_layer M1 -top_routing_layer M6 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1 {*}$::tool_options(detailed_route)
+  set file [open $tie_report]
+  incr tie_violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  foreach net $pass_nets {
+    $net setSpecial
+    dict set held $net 1
+  }
+  set wires {}
+  foreach net [dict keys $rerouted] {
+    set wires [concat $wires [spare_wire_boxes $net]]
+  }
+  incr carved [spare_blockages_cut $lifted $wires]
+  incr lifted_count [llength $lifted]
 }
-set tie_report $eco_dir/route_ties_drc.rpt
-detailed_route -output_drc $tie_report -bottom_routing_layer M1 -top_routing_layer M6 \
-  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1 {*}$::tool_options(detailed_route)
-set file [open $tie_report]
-set tie_violations [regexp -all -line {^\s*violation type} [read $file]]
-close $file
 foreach net [dict keys $held] {
   $net clearSpecial
 }
-# The lifted blockages go back within their old boxes, which every held wire already clears, cut
-# around the wires routed here.
-set wires {}
-foreach net [dict keys $rerouted] {
-  set wires [concat $wires [spare_wire_boxes $net]]
-}
-set carved [spare_blockages_cut $lifted $wires]
-note "tie nets: [llength $tie_nets] routed alone under [llength $lifted] lifted blockages, $tie_violations router violations; $carved blockages put back, cut around the wires routed here"
+note "tie nets: [llength $tie_nets] routed alone in two passes under $lifted_count lifted blockages, $tie_violations router violations; $carved blockages put back, cut around the wires routed here"
 incr violations $tie_violations
 
 set unrouted [lmap net [dict keys $rerouted] {expr {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? [$net getName] : [continue]}}]
