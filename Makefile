@@ -414,7 +414,7 @@ eco2-clock-wiring-fails: $(ECO2_LAYOUT_DIR)/final.odb
 # The own checks on the ECO 2 layout: targets, routed database, clock tree, four-state reset,
 # SLVT share, scan shift through the 1.6 GHz chains, spares and clock wiring
 eco2-checks: $(ECO2_LAYOUT_DIR)/final.odb $(ECO2_NETLIST)
-	TARGET_PLACED_DEF=$(ECO2_LAYOUT_DIR)/final.def $(OPENROAD) -exit -no_init scripts/check_targets.tcl
+	TARGET_PLACED_DEF=$(ECO2_LAYOUT_DIR)/final.def LAYOUT_DIR=$(G1600_LAYOUT_DIR) $(OPENROAD) -exit -no_init scripts/check_targets.tcl
 	$(G1600_MAKE) check-routed check-clock-tree LAYOUT_DIR=$(ECO2_LAYOUT_DIR) CHECKED_LAYOUT=
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO2_LAYOUT_DIR)/final.v XCHECK_BUILD=$(ECO2_DIR)/xcheck
 	$(MAKE) slvt SLVT_INPUT=$(ECO2_NETLIST) SLVT_FINAL=$(ECO2_LAYOUT_DIR)/final.v

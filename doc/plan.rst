@@ -1498,7 +1498,7 @@ grade does not change.
 Spare cells
 -----------
 
-The grade's place stage (``flow/place_1600.tcl``) runs the spare step,
+The grade's place stage (``flow/place_spares.tcl``) runs the spare step,
 ``flow/spares.tcl``, right after global placement, before scan stitching,
 the repairs and the tree. It takes the standard-cell area from the rows,
 which the floorplan cuts around the macros and their halos, and lays a grid
@@ -1660,23 +1660,28 @@ nearest group that still has a free cell of its kind:
   until every such net is covered, that is, it is a cut point or each path
   from it to a register, macro or port passes through one, and gated with an
   AND2 or OR2 spare on the driving cell's input with most slack.
+* A spare buffer by the cut points drives each lane's term to them.
 * At each output buffer, the recode clears the complement of result bits 0
-  and 2 where the expiry term holds, with AND2 spares on the two
-  ``merge_result`` QN nets. The scan path from those registers stays as it
-  is.
+  and 2 where the expiry term holds. Each bit takes one AOI22 spare,
+  ``~(pass_and_count & ttl & 1 | bit)``, with its fourth input left on its
+  TIEHI, so that the TTL AND, which often arrives last from registers far
+  away, passes one gate. The scan path from the ``merge_result`` registers
+  stays as it is.
 * The ID's bit 8 takes bit 9's data input where a read of address 0 that
   owns no handshake is answered, on NAND2, NOR2, INV, OR2 and XOR2 spares.
 
 The stage removes the blockages over the spares it uses, routes the logic
 nets it changed first with the other spares' blockages in place and every
-other net held, then routes the tie nets of the groups it used alone under
-their lifted blockages, and puts those back cut around the new wires. New
-wires stay on M1 to M4. Clock nets are never freed or routed again. A held
+other net held, then routes the tie nets of the groups it used alone, one
+sense at a time under the lifted blockages of that sense's pins, and puts
+those back cut around the new wires. New wires use M1 to M6. Clock nets are never freed or routed again. A held
 net that the router's markers name may be freed and routed again, and is
 named in the record. Before the first routed run, the stage was run to its
 plan (``make eco2-plan``), which times the patch with each new net loaded
 as 22 um of wire, or as its pins' half-perimeter where that is longer, on
-the start's extracted wires.
+the start's extracted wires. Those loads omit the wires' resistance, so the
+plan reads the long hauls of a term far better than the routed layout does
+(-13.0 ps against -164.3 ps in the first routed run).
 
 ``signoff/laoag_sidx_1600_eco2.toml`` takes the locked limits of
 ``laoag_sidx_1600_eco2`` and names the start, the 1.6 GHz final DEF with
@@ -1687,5 +1692,14 @@ nets routed again (the plan's 341 and up to 59 freed neighbours), and the
 masks the patch does not need frozen. The layers were first V4 to M7. The
 first routed run showed that the router takes a changed net's old wire out
 whole, and some of the nets the patch joins had wire on M5 and M6, so only
-V6 and M7 stay frozen. ``make eco2-clock-wiring`` sees every clock net with
+V6 and M7 stay frozen. The patch changes 11 masks, M1 to M6 and V1 to V5.
+
+ECO 2 does not meet 625 ps at SS. The placer put the TTL bits of lanes 1 to
+3 at both ends of their stripes, so the expiry term of lane 1 crosses 178 um
+before it gates ``new_valid``, which the request count adds and which
+cannot be gated nearer the counter with an AND or OR. After four routed
+runs the worst path misses by 51.6 ps in the router's timer, and the miss
+is listed with its cause (``runs/eco2.rst``). A later metal fix of this kind
+on this layout must expect the same, and a layout meant for such fixes would
+place a lane's input register together or leave spare flops. ``make eco2-clock-wiring`` sees every clock net with
 the start's pins and wiring, and fails on a copy with one clock wire moved.

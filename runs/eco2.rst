@@ -4,10 +4,10 @@ ECO 2: TTL expiry in metal only (release 1.5)
 ECO 2 makes a descriptor whose active TTL is 0 or 1 leave as EXPIRED (design
 specification, section Release 1.5) on the 1.6 GHz layout with spares, with
 spare cells, wires and vias alone. The figures below come from the
-development build at commit 89776ec: the ECO stage's report
+development build: the ECO stage's report
 (``build/eco2/layout/eco2_report.txt``), its plan run (``make eco2-plan``),
 the own checks, the proof, and the sign-off of ``laoag_sidx_1600_eco2`` on
-that build. SRAM timing and power rest on the typical-only SRAM views and
+that build (commit 3a514b3, layout commit 2a6e1a2). SRAM timing and power rest on the typical-only SRAM views and
 are estimates.
 
 The patch
@@ -137,11 +137,17 @@ the patch on M1 to M6.
 .. code-block:: text
 
    blockages: 877 removed over the inputs of the spares used
-   tie nets: 76 routed alone under 2481 lifted blockages, 0 router violations; 2099 blockages put back, cut around the wires routed here
+   tie nets: 76 routed alone in two passes under 1964 lifted blockages, 0 router violations; 1587 blockages put back, cut around the wires routed here
    routing: 356 nets routed again (0 freed neighbours), 0 router violations, 0 left unrouted, design routed
-   layers changed (nets changed on each): M1 25, M2 356, M3 334, M4 216, M5 153, M6 99, V1 355, V2 334, V3 216, V4 153, V5 99
+   layers changed (nets changed on each): M1 25, M2 356, M3 334, M4 219, M5 155, M6 101, V1 355, V2 334, V3 219, V4 155, V5 101
    clock nets: 2297, wiring changed on 0
    router violations in a fresh check of the written layout: 0
+
+The tie nets of the 45 groups used are routed one sense at a time, each pass
+under the lifted blockages of its own pins alone. Routed in one pass, two
+TIELO wires ran over TIEHI pins, whose blockages then could not go back,
+and the spare check on the ECO layout failed on those two pins; it passes
+now, with 5,004 pin and layer pairs of unused spares covered.
 
 The ECO changes 11 masks, M1 to M6 and V1 to V5, and leaves V6, M7 and every
 base layer as they were. No neighbour net had to be freed. ``make
