@@ -497,10 +497,11 @@ context-equiv:
 # CI: each step fails the target
 # The branches run side by side, each into a log of its own that is printed when the branch ends,
 # with the time of each step. The layout keeps THREADS, which its stamps hold, and every other
-# step takes a pinned share of the 15 cores. The layout's checks start once the ECO stage is built.
+# step takes a pinned share of the 15 cores. The layout's checks start once the ECO stage is built,
+# and the 1.6 GHz grade's early sign-off and proof and ECO 2's stage once that grade is built.
 CI_LOGS = $(BUILD)/ci
 CI_CORES = 6
-CI_BRANCHES = function gates layout early checks equiv eco1 g1600 eco2
+CI_BRANCHES = function gates layout early checks equiv eco1 g1600 g1600late eco2stage eco2
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_ECO1_FUNCTION = lock,design,bench
 CI_G1600_ABSTRACT = scripts/compare_abstract.sh views/$(TOP)_1600.lef views/$(TOP)_1600_pins.csv \
@@ -516,6 +517,7 @@ ci:
 	@cat $(CI_LOGS)/times.txt
 
 ci-early ci-checks ci-equiv ci-eco1: ci-layout
+ci-g1600late ci-eco2stage: ci-g1600
 
 $(addprefix ci-,$(CI_BRANCHES)):
 	@start=$$(date +%s); $(MAKE) -j1 --no-print-directory ci-steps-$(@:ci-%=%) > $(CI_LOGS)/$(@:ci-%=%).log 2>&1; \
@@ -555,9 +557,13 @@ ci-steps-g1600:
 	@$(call ci_step,abstract comparison on moved pins,$(MAKE) g1600-abstract-fails)
 	@$(call ci_step,1.6 GHz synthesis and layout through the ECO stage,$(MAKE) g1600-layout)
 	@$(call ci_step,routed 1.6 GHz database,$(G1600_MAKE) check-routed)
+	@$(call ci_step,spare cells and the check on a copy without one group,$(MAKE) g1600-spares g1600-spares-fails)
+
+ci-steps-g1600late:
 	@$(call ci_step,1.6 GHz early sign-off,$(SIGNOFF) run signoff/$(TOP)_1600.toml -j 2 --early $(G1600_LAYOUT_DIR)/detail.def --out $(SIGNOFF_DIR)/ci_g1600_early)
 	@$(call ci_step,1.6 GHz equivalence,$(MAKE) g1600-equiv EQUIV_THREADS=4)
-	@$(call ci_step,spare cells and the check on a copy without one group,$(MAKE) g1600-spares g1600-spares-fails)
+
+ci-steps-eco2stage:
 	@$(call ci_step,ECO 2 reference and metal-only stage,$(MAKE) eco2-synth eco2-layout)
 	@$(call ci_step,ECO 2 frozen check,$(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml -j 2 --only frozen --out $(SIGNOFF_DIR)/ci_eco2_frozen)
 	@$(call ci_step,ECO 2 clock wiring and its failing copy,$(MAKE) eco2-clock-wiring eco2-clock-wiring-fails)
