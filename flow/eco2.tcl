@@ -234,7 +234,7 @@ proc lane_registers {lane} {
 
 # The router follows the edits from here. The patch is routed on M1 to M6: the nets it joins
 # had wire up to M6, which goes with them, so those masks change anyway, while V6 and M7 stay.
-# A haul of 180 um on M2 alone took 190 ps in the first routed run.
+# A haul of 180 um on M2 to M4 took 190 ps in the second routed run.
 set_routing_layers -signal M2-M6 -clock M4-M7
 global_route -start_incremental
 
