@@ -751,10 +751,12 @@ unused spares' inputs, which the DEF carries, and must route new wires with
 every other net held, as ``flow/eco2.tcl`` does.
 
 Both layouts miss setup at SS (``signoff/pending``): the grade with spares by
-2.5 ps on ``hdr_ready[0]`` into lane 0's output buffer, and ECO 2 by about
-50 ps on the patch's path into lane 1's request count. The chip's timing of
-the block at 1.6 GHz must take the timing models as they are, which carry
-those misses, and a chip that clocks the block below 1.6 GHz can close them.
+2.5 ps on ``hdr_ready[0]`` into lane 0's output buffer, and ECO 2 by 45.3 ps
+on the patch's path into lane 1's request count. At SS the grade with spares
+meets a period of 628 ps (1.59 GHz) and ECO 2 one of 671 ps (1.49 GHz); the
+timing models carry those paths. Hold at FF is +1.7 ps with spares and +0.6 ps
+after ECO 2, so a chip build that times hold across the block boundary has
+almost nothing of the block's to spend.
 
 Status
 ======

@@ -242,6 +242,57 @@ the counter adds it. The miss is listed in ``signoff/pending``.
 Hold through the spares is +53.4 ps at FF, and the design's hold +1.8 ps at
 FF (start +2.7 ps) in the router's timer.
 
+Sign-off
+--------
+
+The whole sign-off of ``laoag_sidx_1600_eco2`` with ``--record`` on the
+build ended::
+
+   SIGNOFF OPEN laoag_sidx_1600_eco2 (not signed off): 29 passed; open: slack; not applicable: antenna, levels, faults, record
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 673 s
+           fail setup/func/SS: -0.045333 ns (at least 0), g_lane[1].u_in.in_desc[1]$_DFF_P_/QN to g_lane[1].u_req.request_count[0]$_DFFE_PP_/D; 17 of 49492 endpoints miss, by 0.3316 ns in all
+   PASS  frozen       8 of 8 items passed, 329 s
+   PASS  routing      6 of 6 items passed, 1570 s
+   PASS  drc          3 of 3 items passed, 1485 s
+   PASS  clocks       13 of 13 items passed, 2439 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=356
+
+.. list-table:: Timing of the 1.6 GHz layout with spares and of ECO 2, sign-off (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - With spares (start)
+     - After ECO 2
+   * - func setup at SS / TT / FF
+     - -2.5 / +75.4 / +115.7
+     - -45.3 / +75.2 / +116.6
+   * - func hold at SS / TT / FF
+     - +9.2 / +8.2 / +1.7
+     - +10.7 / +6.9 / +0.6
+   * - shift setup at SS
+     - +3,764.4
+     - +3,656.3
+   * - shift hold at SS / TT / FF
+     - +9.1 / +8.2 / +1.8
+     - +6.9 / +7.0 / +1.0
+   * - port register skew at SS (bar 31.25)
+     - 18.8
+     - 17.9
+
+The sign-off reads the limiting path 6.3 ps better than the router's timer
+(-45.3 against -51.6 ps). The shift setup fell by 108 ps on the APB read of
+bit 8 through the ID spares (``apb_paddr[9]`` to ``apb_prdata[8]``), far from
+its limit. Hold at FF fell from +1.7 to +0.6 ps, on ``scan_in[25]`` into a
+lane 1 context register's scan input, a path with no cell of the patch; why
+it moved was not traced. It still passes. Power at the
+workload is 133.1 mW at TT and the static IR drop 0.61% (estimates), with
+the spares' leakage. The rows of ``laoag_sidx_1600_eco2`` in
+``runs/signoff.csv`` come from this run.
+
 Frozen check, proof and views
 -----------------------------
 

@@ -323,3 +323,51 @@ those figures are estimates.
      - 0
      - 0 markers
      - 1.6 GHz cells 14,779 um\ :sup:`2`; 1.45 GHz layouts of release 1.3, byte for byte
+   * - ``spares_1600.rst``, 1.6 GHz with spares, attempt 1 (development build)
+     - whole sign-off of ``laoag_sidx_1600``
+     - -2.5
+     - -6.8
+     - +1.7 (FF)
+     - 0
+     - 0 markers
+     - cells 15,041 um\ :sup:`2`, 1,120 of them spares
+   * - ``spares_1600.rst``, attempt 2, repair area trade-off
+     - ECO stage, router's timer
+     - -11.0
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - ``spares_1600.rst``, attempt 3, output buffers held east
+     - global route
+     - -36 (tree stage)
+     - not recorded
+     - not run
+     - overflow
+     - not run
+     - not recorded
+   * - ``spares_1600.rst``, attempt 4, second repair round
+     - ECO stage, router's timer
+     - -6.2
+     - not recorded
+     - +2.1 (FF)
+     - 0
+     - not run
+     - not recorded
+   * - ``eco2.rst``, ECO 2 routed run 1
+     - routed check
+     - -164.3
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - 0 cells added
+   * - ``eco2.rst``, ECO 2 routed run 4, tie nets one sense at a time (development build)
+     - whole sign-off of ``laoag_sidx_1600_eco2``
+     - -45.3
+     - -331.6
+     - +0.6 (FF)
+     - 0
+     - 0 markers
+     - 0 cells added, 165 spares used, 356 nets routed again

@@ -39,6 +39,26 @@ laoag_sidx_1600,synth_cells,63476
 laoag_sidx_1600,throughput_gdesc_per_s,6.4
 laoag_sidx_1600,timed_endpoints,101716
 laoag_sidx_1600,wire_length_um,1.36475e+06
+laoag_sidx_1600_eco2,bench_bank_access_cycles,4
+laoag_sidx_1600_eco2,bench_block_latency_cycles,7
+laoag_sidx_1600_eco2,bench_descriptors_per_cycle,4
+laoag_sidx_1600_eco2,bench_lanes,4
+laoag_sidx_1600_eco2,bench_random_descriptors_per_cycle,3.673
+laoag_sidx_1600_eco2,cell_area_um2,15041
+laoag_sidx_1600_eco2,core_area_um2,25973.9
+laoag_sidx_1600_eco2,die_area_um2,61837.9
+laoag_sidx_1600_eco2,excepted_endpoints,958
+laoag_sidx_1600_eco2,exceptions,12
+laoag_sidx_1600_eco2,hold_slack_ns,0.000623
+laoag_sidx_1600_eco2,lane_throughput_gdesc_per_s,1.6
+laoag_sidx_1600_eco2,max_delays_ns,0.625
+laoag_sidx_1600_eco2,period_ns,0.625
+laoag_sidx_1600_eco2,power_mw,133.118
+laoag_sidx_1600_eco2,setup_slack_ns,-0.045333
+laoag_sidx_1600_eco2,synth_cells,63616
+laoag_sidx_1600_eco2,throughput_gdesc_per_s,6.4
+laoag_sidx_1600_eco2,timed_endpoints,101716
+laoag_sidx_1600_eco2,wire_length_um,1.36981e+06
 laoag_sidx_eco1,bench_bank_access_cycles,4
 laoag_sidx_eco1,bench_block_latency_cycles,7
 laoag_sidx_eco1,bench_descriptors_per_cycle,4
