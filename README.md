@@ -50,11 +50,14 @@ The 1.45 GHz column comes from the release run of 1.4 (commit 72b63ca), the two 
 
 ## Status
 
-**Release 1.5, open.** Closed in development: the spare step after global placement with its blockages and the tie nets routed last (`flow/spares.tcl`, `flow/route_spares.tcl`, `flow/spare_ties.tcl`), the own spare check with its failing copy (`make g1600-spares g1600-spares-fails`, review finding R37), the grade with spares laid out and signed off with its worst path by group against 1.4's (runs/spares_1600.rst), ECO 2's specification in doc/plan.rst and doc/interface.rst with findings R34 to R38 in doc/design_review.rst, its RTL, model and bench patches in eco/eco2 with both cross runs (`make eco2-cross eco2-cross-bad`), coverage and mutants of the ECO 2 copy, the metal-only stage (`flow/eco2.tcl`, `make eco2-plan eco2-layout`) with its targets set before its first routed run (R36), its frozen check (base layers, ports, pins, pin order, outline, clock tree, V6 and M7 all unchanged; no cell added, removed, resized or moved; 356 nets routed again), its proof against ECO 2's RTL (`make eco2-equiv`), the clock wiring check with its failing copy (`make eco2-clock-wiring eco2-clock-wiring-fails`, R35), the views of both layouts under their own names, and the integration notes. Open: the two setup misses below, the release run, and CI_STATUS. signoff/pending lists the two setup misses and their routed checks.
+**Release 1.5, open.** Closed in development: the spare step after global placement with its blockages and the tie nets routed last (`flow/spares.tcl`, `flow/route_spares.tcl`, `flow/spare_ties.tcl`), the own spare check with its failing copy (`make g1600-spares g1600-spares-fails`, review finding R37), the grade with spares laid out and signed off with its worst path by group against 1.4's (runs/spares_1600.rst), ECO 2's specification in doc/plan.rst and doc/interface.rst with findings R34 to R38 in doc/design_review.rst, its RTL, model and bench patches in eco/eco2 with both cross runs (`make eco2-cross eco2-cross-bad`), coverage and mutants of the ECO 2 copy, the metal-only stage (`flow/eco2.tcl`, `make eco2-plan eco2-layout`) with its targets set before its first routed run (R36), its frozen check (base layers, ports, pins, pin order, outline, clock tree, V6 and M7 all unchanged; no cell added, removed, resized or moved; 356 nets routed again), its proof against ECO 2's RTL (`make eco2-equiv`), the clock wiring check with its failing copy (`make eco2-clock-wiring eco2-clock-wiring-fails`, R35), the views of both layouts under their own names, and the integration notes. Open: the two setup misses below and the release run of 1.5. signoff/pending lists the two setup misses and their routed checks. CI (`.ci/run` on a fresh clone, empty HOME, env -i) passed on commit 810cc4d in 21.9 minutes; its longest branches were the function checks (20.3 minutes) and the 1.6 GHz layout followed by its early sign-off and proof (21.4 minutes). Its 1.6 GHz and ECO 2 DEFs equal the development build's byte for byte, and its 1.2 and ECO 1 DEFs release 1.3's.
+
+CI runs the function of all four configurations (the patched benches without coverage and mutants for the ECOs and the 1.6 GHz grade), the clock-gate checks, the delayed copies, the 1.45 GHz flow at full size through the ECO stage with its early sign-off, own checks and proof with broken copies, ECO 1 on its routed database with its routed-database check and proof, the 1.6 GHz flow with spares through the ECO stage with its constraints check, routed-database check, spare check with its failing copy, early sign-off, proof and abstract comparison, and ECO 2 on its spares with its frozen check, clock wiring check with its failing copy and proof. It leaves to `make signoff`: the whole sign-off of the four configurations, coverage and mutants of the patched copies, the views, the other own checks of the ECOs and of the 1.6 GHz layout, `make eco1-equiv-old` and the cross runs of both ECOs.
 
 Known weaknesses:
 - The 1.6 GHz grade with spares misses setup at SS by 2.5 ps on `hdr_ready[0]` into lane 0's output buffer, against +5.7 ps for 1.4 without spares. The capture registers' clock arrives 58 ps before the port budget's reference register, and the select tree runs 130 um from the port. A repair with a larger area trade-off, the output-buffer registers held to the east edge (global route overflowed) and a second repair round did not close it (runs/spares_1600.rst). The port registers' clock, moved later within the sign-off's port-register bar, is the lever left. Hold at FF is +1.7 ps in func.
 - ECO 2 misses setup at SS: 45.3 ps on lane 1's TTL bits into its request count, 17 endpoints, -331.6 ps in all, after four routed runs that took the router's timer from -164.3 to -51.6 ps. The placer put the TTL bits of lanes 1 to 3 at both ends of their stripes, so the expiry term crosses up to 178 um of the die before it gates `new_valid`, which the request count adds and which cannot be gated nearer the counter with an AND or OR (runs/eco2.rst). A metal-only change cannot move those registers; a layout that places them together, or a spare flop, which this field does not have, would.
+- Hold at FF is thin on both 1.6 GHz layouts: +1.7 ps with spares and +0.6 ps after ECO 2, on `scan_in[25]` into a context register's scan input, a path with no cell of the patch; why it moved was not traced.
 - ECO 2's own timing read +15.5 ps through the spares in its first routed run, while the plan's wire loads stayed on the new nets; the routed check read -164.3 ps. The stage now sets those loads in plan runs only, and its routed check is the figure to trust.
 - The spare field's third nearest group is 31.0 um from a cell at a corner of the band, against about 22 um inside it.
 - SLVT is 27.08% of the cells on the grade with spares, against 20.42% in 1.4, still under the 35% limit.
