@@ -716,7 +716,10 @@ Release 1.5: spares and ECO 2
 Release 1.5 lays the 1.6 GHz grade out again with a field of spare cells and
 then makes ECO 2 on it in metal only (design specification, section Release
 1.5). Both drop in for 1.4: the die, pins, macro places, supply straps and
-their feed points do not change, and ``views/laoag_sidx_1600.lef``,
+their feed points do not change, the clock tree of the grade with spares is
+built anew (``clk`` at SS 349.7 to 467.3 ps over all sinks, mean 386.2 ps at
+the registers; at FF 191.8 to 259.8 ps, mean 215.8 ps) and ECO 2 keeps it
+wire for wire, and ``views/laoag_sidx_1600.lef``,
 ``views/laoag_sidx_1600_eco2.lef`` and their pin orders equal 1.3's apart
 from their first line.
 

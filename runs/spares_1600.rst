@@ -60,8 +60,40 @@ Utilization and threshold voltage
 The netlist is 1.4's (63,476 cells, 65.71% of the core with taps at the
 start). The field is 1,120 cells of 102 um2, 0.17 points of the core, and
 the layout stands at 70.49% after the repairs at placement, against 70.21%
-for 1.4 without spares. SLVT is 1.19% of the cells at synthesis, as in 1.4,
-and the spares add 1,120 SLVT cells to the layout.
+for 1.4 without spares. SLVT is 1.19% of the cells at synthesis, as in 1.4.
+
+Clock tree and threshold voltage after layout
+---------------------------------------------
+
+The tree is built anew for the placement with spares. The own clock tree
+check and the sign-off's clocks check read, against 1.4's:
+
+.. list-table:: Clock tree of the grade with spares, func (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.4
+     - With spares
+   * - insertion delay at SS, over all sinks
+     - 340.6 to 451.4
+     - 349.7 to 467.3
+   * - insertion delay at FF, over all sinks
+     - 189.3 to 255.3
+     - 191.8 to 259.8
+   * - mean at the registers, SS / FF
+     - 384.8 / 215.5
+     - 386.2 / 215.8
+   * - worst skew inside one branch at SS (limit 60)
+     - 37.6
+     - 50.3
+   * - port register skew at SS (bar 31.25)
+     - 12.4
+     - 18.8
+
+SLVT is 27.08% of the final cells (limit 35%), against 20.42% in 1.4; the
+1,120 spares account for 1.3 points of it, and the repairs of this placement
+for the rest.
 
 Attempts at setup
 -----------------
