@@ -10,7 +10,7 @@ The picture shows ECO 2's layout, `laoag_sidx_1600_eco2`, drawn by `make eco2-pi
 
 **Release 1.5 is not signed off.** Its development build gave these verdicts, each from a whole sign-off of one configuration on that build (runs/spares_1600.rst, runs/eco2.rst): the grade with spares at commit de7e008 (layout commit bfd7cf4), ECO 2 at commit 3a514b3 (layout commit 2a6e1a2).
 
-- `laoag_sidx_1600` with spares: SIGNOFF FAIL on `record` (the wire length had moved 3.9% from 1.4's recorded figure; renewed since by the routing check with `--record`, commit aeffed8) and OPEN on `slack`, setup at SS short by 2.5 ps on `hdr_ready[0]` into lane 0's output buffer, listed in signoff/pending after the first layout and three attempts; 28 other checks passed.
+- `laoag_sidx_1600` with spares: `SIGNOFF OPEN laoag_sidx_1600 (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, faults`, setup at SS short by 2.5 ps on `hdr_ready[0]` into lane 0's output buffer (5 of 49,492 endpoints, -6.8 ps in all), listed in signoff/pending after the first layout and three attempts. This is the second whole sign-off of the build, at commit 1130538; the first ended FAIL on `record` as well, since the wire length had moved 3.9% from 1.4's recorded figure, and the routing check renewed that figure with `--record` (commit aeffed8).
 - `laoag_sidx_1600_eco2`: `SIGNOFF OPEN laoag_sidx_1600_eco2 (not signed off): 29 passed; open: slack; not applicable: antenna, levels, faults, record`, setup at SS short by 45.3 ps on lane 1's TTL bits into its request count (17 of 49,492 endpoints, -331.6 ps in all), listed in signoff/pending after four routed runs. Its frozen check passed: no cell added, removed, resized or moved, 356 nets routed again (target at most 400), and base layers, ports, pins, pin order, outline, clock tree, V6 and M7 unchanged. Its record rows were written by this run.
 
 The release run that 1.5 asks for (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone, four verdicts) has not been run; with two setup misses listed, its release bars cannot pass. The 1.45 GHz grade does not change: its stages and scripts are untouched, so its DEFs rebuild as release 1.3's.
