@@ -7,8 +7,8 @@ again from its 1.4 netlist with the spare step after global placement and
 the tie nets routed last. The figures below come from the development build
 at commit de7e008 (layout commit bfd7cf4, whose stage inputs are those of
 commit 4b22f85), from the layout stages' own reports, from
-``flow/path_groups.tcl`` on the stages' databases, and from the sign-off of
-``laoag_sidx_1600`` on that build. SRAM timing and power rest on the
+``flow/path_groups.tcl`` on the stages' databases, and from the two whole
+sign-offs of ``laoag_sidx_1600`` on that build. SRAM timing and power rest on the
 typical-only SRAM views and are estimates.
 
 The field
@@ -149,8 +149,9 @@ first whole sign-off failed ``record`` as well, on the wire length, 3.9% over
 1.4's recorded figure, which the routing check then renewed with
 ``--record``. The second whole sign-off, at commit 1130538, ended::
 
-   SIGNOFF OPEN laoag_sidx_1600 (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, faults The
-attempts that remain are the ones 1.4 named: moving the port registers'
+   SIGNOFF OPEN laoag_sidx_1600 (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, faults
+
+The attempts that remain are the ones 1.4 named: moving the port registers'
 clock later in the tree, within the sign-off's port-register bar, or an RTL
 change that halves the loads of ``hdr_ready`` (review finding R32).
 
