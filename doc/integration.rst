@@ -540,7 +540,7 @@ Because the resets are asynchronous, the chip need not meet those arcs
 against its own clocks or balance its reset tree to them.
 
 At the ports a core reset holds ``lkp_ready`` and ``hdr_valid`` at 0 from
-after the third ``clk`` edge following the fall of ``rst_n`` until after the
+after the second ``clk`` edge following the fall of ``rst_n`` until after the
 fifth edge following its rise, and an APB reset holds ``apb_pready`` low in
 the same way (interface specification, section Resets). The header editor
 must accept that ``hdr_valid`` falls without a transfer in a core reset,

@@ -274,8 +274,9 @@ Throughput follows from the lane rules:
   and the banks take equal shares. The workload uses bank
   ``(4t + l) mod 16`` for lane ``l`` in cycle ``t``. Under even bank load,
   with no table command and ``hdr_ready`` at 1, each lane accepts a
-  descriptor at each edge at which ``lkp_valid`` is 1, which gives
-  ``LANES`` descriptors per cycle.
+  descriptor at each edge at which ``lkp_valid`` is 1, for any mix of
+  descriptors that read one entry or none, which gives ``LANES``
+  descriptors per cycle.
 * A lane whose descriptors all read two entries accepts one every two cycles
   on average.
 * In a mixed stream, a chain holds the younger descriptors of its lane for
@@ -283,8 +284,8 @@ Throughput follows from the lane rules:
   descriptors B to H at edges 1 to 7 give A's output after edge 11 and B's
   after edge 12 (latency 11), and with 8 context slots the lane accepts
   nothing at edges 8 to 11. An isolated chain thus costs its lane up to 4
-  accepting edges. The rate and latency of mixed streams are measured and
-  carry no bound.
+  accepting edges. The rate and latency of streams that mix chains with
+  other descriptors are measured and carry no bound.
 * Under uniformly random banks, lanes that meet on one bank lose cycles. The
   rate is measured and carries no bound.
 
@@ -593,9 +594,10 @@ its reads. Software keeps lists whole by replacing them make-before-break.
 * **Reusing an old first entry.** An entry reached through the global range,
   from the lookup stage or through a stored binding label, may be reused
   only once no packet can still present a label that selects it. Inside the
-  block the same 100 ns suffice, but packets that recirculate with a stored
-  binding label return through the router, and their bound is the router's
-  recirculation time.
+  block the entry is free 100 ns after the last descriptor that selects it
+  was accepted, but packets that recirculate with a stored binding label
+  return through the router, and their bound is the router's recirculation
+  time.
 * **Changing a live chain in place.** Where a chain must be changed in place
   after all, write its second entry before its first. A descriptor can then
   see old A with old B, old A with new B, or new A with new B, but never new
@@ -641,9 +643,9 @@ edge counts that this section uses.
 Core reset
 ----------
 
-* ``lkp_ready`` and ``hdr_valid`` are 0 from after the third ``clk`` edge
+* ``lkp_ready`` and ``hdr_valid`` are 0 from after the second ``clk`` edge
   following the fall of ``rst_n`` until after the fifth edge following its
-  rise. The last transfer before the reset can complete at edge 3, and the
+  rise. The last transfer before the reset can complete at edge 2, and the
   first one after it at edge 6.
 * A transfer that completes is whole and correct. Descriptors accepted
   and not yet taken when the outputs fall are discarded. After the reset,
@@ -690,8 +692,9 @@ APB reset
 * From edge 6 after the rise, accesses complete against the reset values of
   the register table. STATUS reads 0x0000_0001, and the first command works
   normally.
-* An access held in its access phase through the reset completes after it,
-  against the reset state.
+* While ``presetn`` is low, ``apb_psel`` must fall and then stay at 0 until
+  ``presetn`` rises, as for an APB master on the same reset, so an access
+  that has not completed by edge 2 after the fall is dropped.
 * The data path is not touched. Descriptors flow on, the ranges in force
   stay, and the counters keep counting.
 

@@ -609,8 +609,8 @@ synchronously. ``sidx_reset_sync`` shifts the pin through four stages. Its
 logic reset is the third stage, and its port reset is high while any of the
 second to fourth stages is. The port reset thus starts one edge before the
 logic reset and ends one edge after it. The port handshake registers
-(``lkp_ready``, ``hdr_valid`` and the APB ready) are cleared by the port
-reset, and ``apb_pready`` is also masked by it. The ports are therefore
+(``lkp_ready``, ``hdr_valid`` and ``apb_pready``) are cleared by the port
+reset and are also masked by it at the ports. The ports are therefore
 quiet from at least one edge before the logic reset until at least one edge
 after it, and no port completes a transfer at an edge at which the logic
 behind it is in reset. Reset also forces all clock gates open, to let each register see the
@@ -669,10 +669,10 @@ simulation never shows that case.
      - at edge 4 and later
      - last at edge 3, logic runs from edge 4
    * - ``lkp_ready`` and ``hdr_valid`` low
-     - from after edge 3
+     - from after edge 2
      - until after edge 5
    * - Transfers on the lookup and header interfaces
-     - last at edge 3
+     - last at edge 2
      - first at edge 6
    * - ``apb_pready`` low
      - from after edge 2
