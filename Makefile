@@ -132,23 +132,18 @@ $(LAYOUT_DIR)/routing.png: $(LAYOUT_DIR)/final.odb flow/picture
 $(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/pdn.odb flow/power_sources.tcl
 	POWER_SOURCES=$@ $(LAYOUT) flow/power_sources.tcl > $(LAYOUT_DIR)/power_sources.log 2>&1 || (tail -20 $(LAYOUT_DIR)/power_sources.log; exit 1)
 
-# ECO 1 (release 1.3)
+# Function version 2 (ECO 1 of release 1.3)
 # The patches in eco/eco1 are applied to a copy of the RTL, model and bench under the build
-# folder, and the copy is synthesized with the unchanged script as the ECO's reference netlist.
-# The ECO script then changes a copy of the 1.2 final database, which stays as it is.
+# folder. Both grades build on this copy, and its bench runs in ECO 1's cross runs.
 ECO1_DIR = $(BUILD)/eco1
 ECO1_SRC = $(ECO1_DIR)/src
 ECO1_PATCHES = $(wildcard eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/tb.patch)
 ECO1_SOURCES = $(RTL) $(wildcard model/*.sv) $(shell find tb -type f | sort) $(ECO1_PATCHES)
 ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
-ECO1_NETLIST = $(ECO1_DIR)/synth/$(TOP).v
-ECO1_LAYOUT_DIR = $(ECO1_DIR)/layout
-ECO1_VIEWS_DIR = $(ECO1_DIR)/views
 
-.PHONY: eco1-src eco1-synth eco1-layout eco1-picture eco1-views eco1-timing eco1-equiv eco1-equiv-old eco1-checks eco1-signoff
+.PHONY: eco1-src
 
 eco1-src: $(ECO1_SRC)/applied.sha256
-eco1-synth: $(ECO1_NETLIST)
 
 $(ECO1_DIR)/src.sha256: $(ECO1_SOURCES) FORCE
 	$(call stamp,$(ECO1_SOURCES),patches=$(ECO1_PATCHES))
@@ -159,88 +154,128 @@ $(ECO1_SRC)/applied.sha256: $(ECO1_DIR)/src.sha256
 	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
 	cp $< $@
 
-$(ECO1_DIR)/synth/inputs.sha256: $(ECO1_SRC)/applied.sha256 $(FUNC_SDC) tools/synthesis.tcl tools/tools.mk FORCE
-	$(call stamp,$(ECO1_RTL) $(FUNC_SDC) tools/synthesis.tcl tools/tools.mk,$(SYNTHESIS) top=$(TOP) threads=$(THREADS) platform=$(PLATFORM_DIR))
+# Function version 3 (ECO 2 of release 1.5)
+# The patches in eco/eco2 apply on top of ECO 1's to a copy of the sources. The 1.6 GHz grade
+# builds on this copy, and its bench runs in ECO 2's cross runs.
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCHES = $(wildcard eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/tb.patch)
+ECO2_RTL = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
 
-$(ECO1_NETLIST): $(ECO1_DIR)/synth/inputs.sha256
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO1_RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(ECO1_DIR)/synth \
-	  SYNTH_NETLIST=$@ $(SYNTHESIS) > $(ECO1_DIR)/synth/synth.log 2>&1 || (tail -20 $(ECO1_DIR)/synth/synth.log; exit 1)
+.PHONY: eco2-src
 
-# The ECO script takes the 1.2 final database and its extraction, and writes its own folder.
-ECO1_INPUTS = $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/eco1.tcl flow/eco_route.tcl $(TWO_CORNERS)
+eco2-src: $(ECO2_SRC)/applied.sha256
 
-eco1-layout: $(ECO1_LAYOUT_DIR)/final.gds
+$(ECO2_DIR)/src.sha256: $(ECO1_SOURCES) $(ECO2_PATCHES) FORCE
+	$(call stamp,$(ECO1_SOURCES) $(ECO2_PATCHES),patches=$(ECO1_PATCHES) $(ECO2_PATCHES))
 
-$(ECO1_LAYOUT_DIR)/final.sha256: $(ECO1_INPUTS) tools/tools.mk FORCE
-	$(call stamp,$(ECO1_INPUTS) tools/tools.mk,$(LAYOUT) platform=$(PLATFORM_DIR))
+$(ECO2_SRC)/applied.sha256: $(ECO2_DIR)/src.sha256
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl model tb $(ECO2_SRC)/
+	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
+	cp $< $@
 
-$(ECO1_LAYOUT_DIR)/final.odb: $(ECO1_LAYOUT_DIR)/final.sha256
-	ECO1_START=$(LAYOUT_DIR)/final.odb ECO1_LAYOUT_DIR=$(ECO1_LAYOUT_DIR) \
-	  /usr/bin/time -v $(LAYOUT) flow/eco1.tcl > $(ECO1_LAYOUT_DIR)/eco1.log 2>&1 || (tail -20 $(ECO1_LAYOUT_DIR)/eco1.log; exit 1)
+# Sources of the two grades
+# The fixes in eco/fix (STATUS.core_reset at a core reset, and table reads with neither select)
+# apply last, on top of each grade's function patches: version 2 for 1.45 GHz and version 3 for
+# 1.6 GHz. Each grade synthesizes its own copy and lays it out whole on the fixed outline.
+FIX_PATCHES = $(wildcard eco/fix/rtl.patch eco/fix/model.patch eco/fix/tb.patch)
+G1450_DIR = $(BUILD)/g1450
+G1450_SRC = $(G1450_DIR)/src
+G1450_PATCHES = $(ECO1_PATCHES) $(FIX_PATCHES)
+G1450_RTL = $(patsubst rtl/%,$(G1450_SRC)/rtl/%,$(RTL))
+G1600_DIR = $(BUILD)/g1600
+G1600_SRC = $(G1600_DIR)/src
+G1600_PATCHES = $(ECO1_PATCHES) $(ECO2_PATCHES) $(FIX_PATCHES)
+G1600_RTL = $(patsubst rtl/%,$(G1600_SRC)/rtl/%,$(RTL))
+grade_var = $(if $(filter g1450,$(1)),G1450,G1600)
 
-$(ECO1_LAYOUT_DIR)/gds.sha256: $(ECO1_LAYOUT_DIR)/final.odb flow/gds FORCE
-	$(call stamp,$(ECO1_LAYOUT_DIR)/final.def flow/gds,$(STREAM) platform=$(PLATFORM_DIR))
+.PHONY: g1450-src g1600-src
 
-$(ECO1_LAYOUT_DIR)/final.gds: $(ECO1_LAYOUT_DIR)/gds.sha256
-	GDS_DEF=$(ECO1_LAYOUT_DIR)/final.def GDS_OUT=$@ $(STREAM) flow/gds > $(ECO1_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO1_LAYOUT_DIR)/gds.log; exit 1)
+g1450-src: $(G1450_SRC)/applied.sha256
+g1600-src: $(G1600_SRC)/applied.sha256
 
-# Timing of the 1.2 layout and of the ECO layout in both modes at SS, TT and FF, one session each,
-# with the worst slack through the added cells
-ECO1_TIMING = $(ECO1_DIR)/timing.txt
+$(G1450_DIR)/src.sha256 $(G1600_DIR)/src.sha256: $(BUILD)/%/src.sha256: $(ECO1_SOURCES) $(ECO2_PATCHES) $(FIX_PATCHES) FORCE
+	$(call stamp,$(ECO1_SOURCES) $(ECO2_PATCHES) $(FIX_PATCHES),patches=$($(call grade_var,$*)_PATCHES))
 
-eco1-timing: $(ECO1_LAYOUT_DIR)/final.odb
-	rm -f $(ECO1_TIMING)
-	for layout in $(LAYOUT_DIR) $(ECO1_LAYOUT_DIR); do for mode in func shift; do for corner in SS TT FF; do \
-	  TIMING_LAYOUT=$$layout TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_REPORT=$(ECO1_TIMING) \
-	    $(LAYOUT) flow/eco1_timing.tcl > $$layout/timing_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $$layout/timing_$${mode}_$$corner.log; exit 1; }; \
-	done; done; done
-	cat $(ECO1_TIMING)
+$(G1450_SRC)/applied.sha256 $(G1600_SRC)/applied.sha256: $(BUILD)/%/src/applied.sha256: $(BUILD)/%/src.sha256
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl model tb $(@D)/
+	for patch in $($(call grade_var,$*)_PATCHES); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
+	cp $< $@
 
-# Proof of the ECO netlist against the patched RTL, and its difference from the 1.2 RTL
-ECO1_EQUIV = EQUIV_NETLIST=$(ECO1_LAYOUT_DIR)/final.v NETLIST=$(ECO1_NETLIST)
+# The 1.45 GHz grade
+# Version 2 with the fixes, synthesized at 689.6 ps with the unchanged script and laid out by the
+# 1.2 stages in a folder of its own, on release 1.3's fixed outline.
+G1450_LAYOUT_DIR = $(G1450_DIR)/layout
+G1450_NETLIST = $(G1450_DIR)/synth/$(TOP).v
+G1450_SETTINGS = SYNTH_DIR=$(G1450_DIR)/synth LAYOUT_DIR=$(G1450_LAYOUT_DIR) VIEWS_DIR=$(G1450_DIR)/views \
+  RTL="$(G1450_RTL)" FLOORPLAN_SCRIPT=flow/floorplan_fixed.tcl
+G1450_MAKE = $(MAKE) $(G1450_SETTINGS)
 
-eco1-equiv: $(ECO1_LAYOUT_DIR)/final.odb $(ECO1_NETLIST)
-	$(MAKE) equiv $(ECO1_EQUIV) EQUIV_BUILD=$(ECO1_DIR)/equiv EQUIV_RTL="$(ECO1_RTL)" RTL="$(ECO1_RTL)"
+.PHONY: g1450-synth g1450-layout g1450-stage g1450-picture g1450-views g1450-abstract g1450-equiv g1450-checks g1450-signoff
 
-eco1-equiv-old: $(ECO1_LAYOUT_DIR)/final.odb
-	$(MAKE) equiv-differs $(ECO1_EQUIV) EQUIV_BUILD=$(ECO1_DIR)/equiv_old
+g1450-synth: g1450-src
+	$(G1450_MAKE) synth
 
-# Picture of the ECO layout for the README, with the added cells ringed
-eco1-picture: $(ECO1_LAYOUT_DIR)/final.gds
-	PICTURE_DEF=$(ECO1_LAYOUT_DIR)/final.def PICTURE_PNG=$(ECO1_LAYOUT_DIR)/layout.png PICTURE_VIEW=units PICTURE_MARK=eco1_ \
-	  $(STREAM) flow/picture > $(ECO1_LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(ECO1_LAYOUT_DIR)/picture.log; exit 1)
-	@tail -2 $(ECO1_LAYOUT_DIR)/picture.log
+g1450-layout: g1450-src
+	$(G1450_MAKE) layout $(G1450_LAYOUT_DIR)/power_sources.toml
 
-# Views of release 1.3, from the ECO database into their own folder
-eco1-views: $(ECO1_LAYOUT_DIR)/final.gds
-	$(MAKE) views LAYOUT_DIR=$(ECO1_LAYOUT_DIR) VIEWS_DIR=$(ECO1_VIEWS_DIR) VIEWS_GDS= EXTRA_LAYOUT_SOURCES=flow/eco1.tcl
+# One stage and those before it (G1450_STAGE=groute)
+G1450_STAGE ?= place
+g1450-stage: g1450-src
+	$(G1450_MAKE) $(G1450_STAGE)
 
-# The own checks on the ECO layout: target check, routed database, clock tree, four-state reset,
-# SLVT share and scan shift. The chains are the 1.2 layout's, since the ECO adds no register.
-eco1-checks: $(ECO1_LAYOUT_DIR)/final.odb $(ECO1_NETLIST) $(LAYOUT_DIR)/detail.odb
-	TARGET_PLACED_DEF=$(ECO1_LAYOUT_DIR)/final.def $(OPENROAD) -exit -no_init scripts/check_targets.tcl
-	$(MAKE) check-routed check-clock-tree LAYOUT_DIR=$(ECO1_LAYOUT_DIR) CHECKED_LAYOUT=
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/final.v XCHECK_BUILD=$(ECO1_DIR)/xcheck
-	$(MAKE) slvt SLVT_INPUT=$(ECO1_NETLIST) SLVT_FINAL=$(ECO1_LAYOUT_DIR)/final.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO1_LAYOUT_DIR)/final.v SCAN_CHAINS=$(LAYOUT_DIR)/scan_chains.txt SCAN_BUILD=$(ECO1_DIR)/scan
+g1450-picture: g1450-layout
+	$(G1450_MAKE) $(G1450_LAYOUT_DIR)/layout.png
+
+# Views under their own folder; the layout commit also counts the RTL and its RTL patches.
+g1450-views: g1450-layout
+	$(G1450_MAKE) views EXTRA_LAYOUT_SOURCES="rtl $(filter %/rtl.patch,$(G1450_PATCHES)) flow/floorplan_fixed.tcl"
+
+# The abstract and pin order must equal release 1.3's apart from the header line.
+g1450-abstract:
+	scripts/compare_abstract.sh $(G1450_DIR)/views/$(TOP).lef $(G1450_DIR)/views/$(TOP)_pins.csv \
+	  views/$(TOP)_eco1.lef views/$(TOP)_eco1_pins.csv
+
+# Proof of the last netlist of the 1.45 GHz flow against its RTL
+g1450-equiv: g1450-layout
+	$(MAKE) equiv EQUIV_NETLIST=$(G1450_LAYOUT_DIR)/final.v NETLIST=$(G1450_NETLIST) EQUIV_BUILD=$(G1450_DIR)/equiv \
+	  EQUIV_RTL="$(G1450_RTL)" RTL="$(G1450_RTL)"
+
+# The own checks on the 1.45 GHz layout, as on 1.2's: target check, routed database, clock tree,
+# hold buffers, four-state reset, SLVT share and scan shift through its own chains
+g1450-checks: g1450-layout
+	$(G1450_MAKE) check-targets check-routed check-clock-tree hold-buffers CHECKED_LAYOUT=$(G1450_LAYOUT_DIR)/final.odb
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(G1450_LAYOUT_DIR)/final.v XCHECK_BUILD=$(G1450_DIR)/xcheck
+	$(MAKE) slvt SLVT_INPUT=$(G1450_NETLIST) SLVT_FINAL=$(G1450_LAYOUT_DIR)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(G1450_LAYOUT_DIR)/final.v SCAN_CHAINS=$(G1450_LAYOUT_DIR)/scan_chains.txt \
+	  SCAN_BUILD=$(G1450_DIR)/scan
+
+# The 1.45 GHz grade alone: layout, views, sign-off, the own checks and the cross runs of the
+# patches, which run whatever the sign-off's verdict
+g1450-signoff:
+	$(MAKE) g1450-layout g1450-views
+	@cmp -s $(G1450_LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "signoff/power_sources.toml differs from the feed points of the 1.45 GHz grid"; exit 1; }
+	status=0; $(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/g1450 || status=1; \
+	$(MAKE) g1450-checks g1450-abstract g1450-equiv eco1-cross eco1-cross-bad latency-bad || status=1; exit $$status
 
 # The 1.6 GHz grade (release 1.4)
-# The ECO configuration's patched copy of the RTL is synthesized again at 625 ps with the unchanged
-# script and laid out by the 1.2 stages in a folder of its own, on release 1.3's fixed outline.
-G1600_DIR = $(BUILD)/g1600
+# Version 3 with the fixes, synthesized at 625 ps with the unchanged script and laid out by the
+# 1.2 stages with a field of spare cells in a folder of its own, on release 1.3's fixed outline.
 G1600_LAYOUT_DIR = $(G1600_DIR)/layout
 G1600_NETLIST = $(G1600_DIR)/synth/$(TOP).v
 G1600_SDC = constraints/laoag_sidx_1600_func.sdc
 G1600_SETTINGS = SYNTH_DIR=$(G1600_DIR)/synth LAYOUT_DIR=$(G1600_LAYOUT_DIR) VIEWS_DIR=$(G1600_DIR)/views \
-  RTL="$(ECO1_RTL)" FUNC_SDC=$(G1600_SDC) FLOORPLAN_SCRIPT=flow/floorplan_fixed.tcl \
+  RTL="$(G1600_RTL)" FUNC_SDC=$(G1600_SDC) FLOORPLAN_SCRIPT=flow/floorplan_fixed.tcl \
   LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_SETTINGS_READS=$(LAYOUT_SETTINGS) \
   PLACE_SCRIPT=flow/place_spares.tcl PLACE_EXTRA="flow/place_spares.tcl flow/spares.tcl" \
   ROUTE_SCRIPT=flow/route_spares.tcl ROUTE_EXTRA="flow/route_spares.tcl flow/spare_ties.tcl"
 G1600_MAKE = $(MAKE) $(G1600_SETTINGS)
 
 .PHONY: g1600-sdc g1600-sdc-check g1600-synth g1600-place g1600-layout g1600-stage g1600-picture g1600-views g1600-abstract g1600-abstract-fails \
-  g1600-equiv g1600-checks g1600-signoff
+  g1600-equiv g1600-checks g1600-signoff g1600-spares g1600-spares-fails
 
 # The grade's func constraints are the 1.45 GHz file with the core period of 625 ps, generated
 # and committed, so that the sign-off reads every constraint and its comment in the file itself.
@@ -261,26 +296,27 @@ g1600-sdc-check:
 	@cmp -s $(G1600_DIR)/func.sdc $(G1600_SDC) && echo "g1600-sdc-check: PASS, $(G1600_SDC) is up to date" || \
 	  { echo "g1600-sdc-check: FAIL, $(G1600_SDC) differs from what make g1600-sdc writes"; diff $(G1600_DIR)/func.sdc $(G1600_SDC) | head -6; exit 1; }
 
-g1600-synth: eco1-src
+g1600-synth: g1600-src
 	$(G1600_MAKE) synth
 
-g1600-place: eco1-src
+g1600-place: g1600-src
 	$(G1600_MAKE) place
 
-g1600-layout: eco1-src
+g1600-layout: g1600-src
 	$(G1600_MAKE) layout $(G1600_LAYOUT_DIR)/power_sources.toml
 
 # One stage and those before it (G1600_STAGE=groute)
 G1600_STAGE ?= place
-g1600-stage: eco1-src
+g1600-stage: g1600-src
 	$(G1600_MAKE) $(G1600_STAGE)
 
 g1600-picture: g1600-layout
 	$(G1600_MAKE) $(G1600_LAYOUT_DIR)/layout.png
 
-# Views under their own folder; the layout commit also counts the patches and the 1.45 GHz constraints.
+# Views under their own folder; the layout commit also counts the RTL, its RTL patches and the
+# 1.45 GHz constraints.
 g1600-views: g1600-layout
-	$(G1600_MAKE) views EXTRA_LAYOUT_SOURCES="$(ECO1_PATCHES) $(FUNC_SDC) flow/floorplan_fixed.tcl"
+	$(G1600_MAKE) views EXTRA_LAYOUT_SOURCES="rtl $(filter %/rtl.patch,$(G1600_PATCHES)) $(FUNC_SDC) flow/floorplan_fixed.tcl"
 
 # The abstract and pin order of the 1.6 GHz grade must equal release 1.3's committed ones apart
 # from the header line, and the comparison must fail on copies with one pin moved.
@@ -291,12 +327,12 @@ g1600-abstract:
 g1600-abstract-fails:
 	tests/cases/abstract_match/run.sh
 
-# Proof of the last netlist of the 1.6 GHz flow against the patched RTL
+# Proof of the last netlist of the 1.6 GHz flow against its RTL
 g1600-equiv: g1600-layout
 	$(MAKE) equiv EQUIV_NETLIST=$(G1600_LAYOUT_DIR)/final.v NETLIST=$(G1600_NETLIST) EQUIV_BUILD=$(G1600_DIR)/equiv \
-	  EQUIV_RTL="$(ECO1_RTL)" RTL="$(ECO1_RTL)" FUNC_SDC=$(G1600_SDC)
+	  EQUIV_RTL="$(G1600_RTL)" RTL="$(G1600_RTL)" FUNC_SDC=$(G1600_SDC)
 
-# The own checks on the 1.6 GHz layout, as on 1.3's: target check, routed database, clock tree,
+# The own checks on the 1.6 GHz layout, as on 1.2's: target check, routed database, clock tree,
 # four-state reset, SLVT share and scan shift through its own chains
 g1600-checks: g1600-layout
 	$(G1600_MAKE) check-targets check-routed check-clock-tree
@@ -306,95 +342,6 @@ g1600-checks: g1600-layout
 	  SCAN_BUILD=$(G1600_DIR)/scan
 	$(MAKE) g1600-spares g1600-spares-fails
 
-# The 1.6 GHz grade alone: layout, views, sign-off and the own checks, which run whatever the
-# sign-off's verdict
-g1600-signoff:
-	$(MAKE) g1600-layout g1600-views
-	@cmp -s $(G1600_LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
-	  { echo "signoff/power_sources.toml differs from the feed points of the 1.6 GHz grid"; exit 1; }
-	status=0; $(SIGNOFF) run signoff/$(TOP)_1600.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/g1600 || status=1; \
-	$(MAKE) g1600-checks g1600-abstract g1600-abstract-fails g1600-equiv || status=1; exit $$status
-
-# ECO 2 on the 1.6 GHz grade (release 1.5)
-# The patches in eco/eco2 apply on top of ECO 1's to a copy of the sources, which is synthesized
-# at 625 ps with the unchanged script as ECO 2's reference netlist. The ECO stage changes a copy of
-# the 1.6 GHz final database with spares in metal only, on its spare cells.
-ECO2_DIR = $(BUILD)/eco2
-ECO2_SRC = $(ECO2_DIR)/src
-ECO2_PATCHES = $(wildcard eco/eco2/rtl.patch eco/eco2/model.patch eco/eco2/tb.patch)
-ECO2_RTL = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
-ECO2_NETLIST = $(ECO2_DIR)/synth/$(TOP).v
-ECO2_LAYOUT_DIR = $(ECO2_DIR)/layout
-ECO2_VIEWS_DIR = $(ECO2_DIR)/views
-
-.PHONY: eco2-src eco2-synth
-
-eco2-src: $(ECO2_SRC)/applied.sha256
-eco2-synth: $(ECO2_NETLIST)
-
-$(ECO2_DIR)/src.sha256: $(ECO1_SOURCES) $(ECO2_PATCHES) FORCE
-	$(call stamp,$(ECO1_SOURCES) $(ECO2_PATCHES),patches=$(ECO1_PATCHES) $(ECO2_PATCHES))
-
-$(ECO2_SRC)/applied.sha256: $(ECO2_DIR)/src.sha256
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	cp -r rtl model tb $(ECO2_SRC)/
-	for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	cp $< $@
-
-$(ECO2_DIR)/synth/inputs.sha256: $(ECO2_SRC)/applied.sha256 $(G1600_SDC) tools/synthesis.tcl tools/tools.mk FORCE
-	$(call stamp,$(ECO2_RTL) $(G1600_SDC) tools/synthesis.tcl tools/tools.mk,$(SYNTHESIS) top=$(TOP) threads=$(THREADS) platform=$(PLATFORM_DIR))
-
-$(ECO2_NETLIST): $(ECO2_DIR)/synth/inputs.sha256
-	SYNTH_TOP=$(TOP) SYNTH_RTL="$(ECO2_RTL)" SYNTH_SDC=$(G1600_SDC) SYNTH_REPORTS=$(ECO2_DIR)/synth \
-	  SYNTH_NETLIST=$@ $(SYNTHESIS) > $(ECO2_DIR)/synth/synth.log 2>&1 || (tail -20 $(ECO2_DIR)/synth/synth.log; exit 1)
-
-# The ECO stage takes the 1.6 GHz final database with spares and its extraction, times with the
-# grade's constraints and settings, and writes its own folder.
-ECO2_TIMED = flow/corners.tcl flow/timing.tcl flow/constraints.tcl $(G1600_SDC) tools/layout_settings_1600.tcl $(LAYOUT_SETTINGS)
-ECO2_INPUTS = $(G1600_LAYOUT_DIR)/final.odb $(G1600_LAYOUT_DIR)/final.spef flow/eco2.tcl flow/eco_route.tcl flow/spare_ties.tcl $(ECO2_TIMED)
-ECO2_RUN = ECO2_START=$(G1600_LAYOUT_DIR)/final.odb ECO2_LAYOUT_DIR=$(ECO2_LAYOUT_DIR) FUNC_SDC=$(G1600_SDC) \
-  LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_DIR=$(ECO2_LAYOUT_DIR)
-
-.PHONY: eco2-plan eco2-layout eco2-picture eco2-views eco2-equiv eco2-checks eco2-signoff g1600-spares g1600-spares-fails \
-  eco2-clock-wiring eco2-clock-wiring-fails
-
-# The patch on 22 um wires, before any routing: spares taken, nets touched and slacks
-eco2-plan: g1600-layout
-	@mkdir -p $(ECO2_LAYOUT_DIR)
-	$(ECO2_RUN) ECO2_PLAN=1 $(LAYOUT) flow/eco2.tcl > $(ECO2_LAYOUT_DIR)/eco2_plan.log 2>&1 || (tail -20 $(ECO2_LAYOUT_DIR)/eco2_plan.log; exit 1)
-	@cat $(ECO2_LAYOUT_DIR)/eco2_plan.txt
-
-eco2-layout: $(ECO2_LAYOUT_DIR)/final.gds
-
-$(ECO2_LAYOUT_DIR)/final.sha256: $(ECO2_INPUTS) tools/tools.mk FORCE
-	$(call stamp,$(ECO2_INPUTS) tools/tools.mk,$(LAYOUT) platform=$(PLATFORM_DIR))
-
-$(ECO2_LAYOUT_DIR)/final.odb: $(ECO2_LAYOUT_DIR)/final.sha256
-	$(ECO2_RUN) /usr/bin/time -v $(LAYOUT) flow/eco2.tcl > $(ECO2_LAYOUT_DIR)/eco2.log 2>&1 || (tail -20 $(ECO2_LAYOUT_DIR)/eco2.log; exit 1)
-
-$(ECO2_LAYOUT_DIR)/gds.sha256: $(ECO2_LAYOUT_DIR)/final.odb flow/gds FORCE
-	$(call stamp,$(ECO2_LAYOUT_DIR)/final.def flow/gds,$(STREAM) platform=$(PLATFORM_DIR))
-
-$(ECO2_LAYOUT_DIR)/final.gds: $(ECO2_LAYOUT_DIR)/gds.sha256
-	GDS_DEF=$(ECO2_LAYOUT_DIR)/final.def GDS_OUT=$@ $(STREAM) flow/gds > $(ECO2_LAYOUT_DIR)/gds.log 2>&1 || (tail -20 $(ECO2_LAYOUT_DIR)/gds.log; exit 1)
-
-# Picture of the ECO 2 layout for the README, with the spares it uses ringed
-eco2-picture: $(ECO2_LAYOUT_DIR)/final.gds
-	PICTURE_DEF=$(ECO2_LAYOUT_DIR)/final.def PICTURE_PNG=$(ECO2_LAYOUT_DIR)/layout.png PICTURE_VIEW=units \
-	  PICTURE_MARK_LIST=$(ECO2_LAYOUT_DIR)/used_spares.txt PICTURE_MARK_CAPTION="spare cells used by ECO 2" \
-	  $(STREAM) flow/picture > $(ECO2_LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(ECO2_LAYOUT_DIR)/picture.log; exit 1)
-	@tail -2 $(ECO2_LAYOUT_DIR)/picture.log
-
-# Views of the 1.6 GHz grade after ECO 2, into their own folder
-eco2-views: $(ECO2_LAYOUT_DIR)/final.gds
-	$(G1600_MAKE) views LAYOUT_DIR=$(ECO2_LAYOUT_DIR) VIEWS_DIR=$(ECO2_VIEWS_DIR) VIEWS_GDS= \
-	  EXTRA_LAYOUT_SOURCES="$(ECO1_PATCHES) $(ECO2_PATCHES) $(FUNC_SDC) flow/floorplan_fixed.tcl flow/spares.tcl flow/eco2.tcl"
-
-# Proof of the ECO netlist against ECO 2's RTL
-eco2-equiv: $(ECO2_LAYOUT_DIR)/final.odb $(ECO2_NETLIST)
-	$(MAKE) equiv EQUIV_NETLIST=$(ECO2_LAYOUT_DIR)/final.v NETLIST=$(ECO2_NETLIST) EQUIV_BUILD=$(ECO2_DIR)/equiv \
-	  EQUIV_RTL="$(ECO2_RTL)" RTL="$(ECO2_RTL)" FUNC_SDC=$(G1600_SDC)
-
 # Spares of the 1.6 GHz layout: by type, distances, ties, outputs and blockages; the check must
 # fail on a copy with one group removed.
 g1600-spares: g1600-layout
@@ -403,30 +350,14 @@ g1600-spares: g1600-layout
 g1600-spares-fails: g1600-layout
 	SPARE_DEF=$(G1600_LAYOUT_DIR)/final.def SPARE_OUT=$(BUILD)/spare_check tests/cases/spare_check/run.sh
 
-# Every clock net of the ECO layout wired as at the start, and the check failing on a changed copy
-eco2-clock-wiring: $(ECO2_LAYOUT_DIR)/final.odb
-	python3 scripts/check_clock_wiring.py $(G1600_LAYOUT_DIR)/final.def $(ECO2_LAYOUT_DIR)/final.def
-
-eco2-clock-wiring-fails: $(ECO2_LAYOUT_DIR)/final.odb
-	CLOCK_START=$(G1600_LAYOUT_DIR)/final.def CLOCK_ECO=$(ECO2_LAYOUT_DIR)/final.def CLOCK_OUT=$(BUILD)/clock_wiring \
-	  tests/cases/clock_wiring/run.sh
-
-# The own checks on the ECO 2 layout: targets, routed database, clock tree, four-state reset,
-# SLVT share, scan shift through the 1.6 GHz chains, spares and clock wiring
-eco2-checks: $(ECO2_LAYOUT_DIR)/final.odb $(ECO2_NETLIST)
-	TARGET_PLACED_DEF=$(ECO2_LAYOUT_DIR)/final.def LAYOUT_DIR=$(G1600_LAYOUT_DIR) $(OPENROAD) -exit -no_init scripts/check_targets.tcl
-	$(G1600_MAKE) check-routed check-clock-tree LAYOUT_DIR=$(ECO2_LAYOUT_DIR) CHECKED_LAYOUT=
-	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO2_LAYOUT_DIR)/final.v XCHECK_BUILD=$(ECO2_DIR)/xcheck
-	$(MAKE) slvt SLVT_INPUT=$(ECO2_NETLIST) SLVT_FINAL=$(ECO2_LAYOUT_DIR)/final.v
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO2_LAYOUT_DIR)/final.v SCAN_CHAINS=$(G1600_LAYOUT_DIR)/scan_chains.txt SCAN_BUILD=$(ECO2_DIR)/scan
-	SPARE_DEF=$(ECO2_LAYOUT_DIR)/final.def SPARE_USE=any $(OPENROAD) -exit -no_init scripts/check_spares.tcl
-	$(MAKE) eco2-clock-wiring eco2-clock-wiring-fails
-
-# ECO 2 alone, on a built 1.6 GHz database: reference, layout, views, sign-off and the own checks
-eco2-signoff:
-	$(MAKE) eco2-src eco2-synth eco2-layout eco2-views
-	status=0; $(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco2 || status=1; \
-	$(MAKE) eco2-checks eco2-equiv eco2-cross eco2-cross-bad || status=1; exit $$status
+# The 1.6 GHz grade alone: layout, views, sign-off and the own checks, which run whatever the
+# sign-off's verdict
+g1600-signoff:
+	$(MAKE) g1600-layout g1600-views
+	@cmp -s $(G1600_LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "signoff/power_sources.toml differs from the feed points of the 1.6 GHz grid"; exit 1; }
+	status=0; $(SIGNOFF) run signoff/$(TOP)_1600.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/g1600 || status=1; \
+	$(MAKE) g1600-checks g1600-abstract g1600-abstract-fails g1600-equiv eco2-cross eco2-cross-bad || status=1; exit $$status
 
 # Checks
 # The checks of a routed layout take the 1.2 database unless a caller names another layout folder
@@ -496,14 +427,13 @@ context-equiv:
 
 # CI: each step fails the target
 # The branches run side by side, each into a log of its own that is printed when the branch ends,
-# with the time of each step. The layout keeps THREADS, which its stamps hold, and every other
-# step takes a pinned share of the 15 cores. The layout's checks start once the ECO stage is built,
-# and the 1.6 GHz grade's early sign-off and proof and ECO 2's stage once that grade is built.
+# with the time of each step. The layouts keep THREADS, which their stamps hold, and every other
+# step takes a pinned share of the 15 cores. The checks of each layout start once it is built.
 CI_LOGS = $(BUILD)/ci
 CI_CORES = 6
-CI_BRANCHES = function gates layout early checks equiv eco1 g1600 g1600late eco2stage eco2
+CI_BRANCHES = function gates layout early checks equiv g1450 g1450late g1600 g1600late
 CI_FUNCTION = lock,design,bench,coverage,mutants
-CI_ECO1_FUNCTION = lock,design,bench
+CI_GRADE_FUNCTION = lock,design,bench
 CI_G1600_ABSTRACT = scripts/compare_abstract.sh views/$(TOP)_1600.lef views/$(TOP)_1600_pins.csv \
   views/$(TOP)_eco1.lef views/$(TOP)_eco1_pins.csv
 ci_step = echo "ci: $(1)"; start=$$(date +%s); $(2) || exit 1; echo "ci: $(1) took $$(($$(date +%s) - start)) s"
@@ -512,12 +442,13 @@ ci_step = echo "ci: $(1)"; start=$$(date +%s); $(2) || exit 1; echo "ci: $(1) to
 
 ci:
 	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	$(MAKE) eco1-src eco2-src
+	$(MAKE) eco1-src eco2-src g1450-src g1600-src
 	$(MAKE) -j $(words $(CI_BRANCHES)) $(addprefix ci-,$(CI_BRANCHES))
 	@cat $(CI_LOGS)/times.txt
 
-ci-early ci-checks ci-equiv ci-eco1: ci-layout
-ci-g1600late ci-eco2stage: ci-g1600
+ci-early ci-checks ci-equiv: ci-layout
+ci-g1450late: ci-g1450
+ci-g1600late: ci-g1600
 
 $(addprefix ci-,$(CI_BRANCHES)):
 	@start=$$(date +%s); $(MAKE) -j1 --no-print-directory ci-steps-$(@:ci-%=%) > $(CI_LOGS)/$(@:ci-%=%).log 2>&1; \
@@ -528,13 +459,14 @@ $(addprefix ci-,$(CI_BRANCHES)):
 
 ci-steps-function:
 	@$(call ci_step,function of laoag_sidx,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_FUNCTION) --out $(SIGNOFF_DIR)/ci_function)
-	@$(call ci_step,function of laoag_sidx_eco1,$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(CI_CORES) --only $(CI_ECO1_FUNCTION) --out $(SIGNOFF_DIR)/ci_eco1_function)
-	@$(call ci_step,function of laoag_sidx_1600,$(SIGNOFF) run signoff/$(TOP)_1600.toml -j $(CI_CORES) --only $(CI_ECO1_FUNCTION) --out $(SIGNOFF_DIR)/ci_g1600_function)
+	@$(call ci_step,function of laoag_sidx_eco1,$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(CI_CORES) --only $(CI_GRADE_FUNCTION) --out $(SIGNOFF_DIR)/ci_g1450_function)
+	@$(call ci_step,function of laoag_sidx_1600,$(SIGNOFF) run signoff/$(TOP)_1600.toml -j $(CI_CORES) --only $(CI_GRADE_FUNCTION) --out $(SIGNOFF_DIR)/ci_g1600_function)
 
 ci-steps-gates:
 	@$(call ci_step,slot gates,$(MAKE) slot-gates)
 	@$(call ci_step,context buffer proof,$(MAKE) context-equiv)
 	@$(call ci_step,no-table latency on delayed copies,$(MAKE) latency-bad)
+	@$(call ci_step,fix tests on the copies without the fixes,$(MAKE) fix-cross)
 
 ci-steps-layout:
 	@$(call ci_step,synthesis and layout through the ECO stage,$(MAKE) eco)
@@ -551,6 +483,14 @@ ci-steps-checks:
 ci-steps-equiv:
 	@$(call ci_step,equivalence,$(MAKE) equiv equiv-bad EQUIV_THREADS=4)
 
+ci-steps-g1450:
+	@$(call ci_step,1.45 GHz synthesis and layout through the ECO stage,$(MAKE) g1450-layout)
+	@$(call ci_step,routed 1.45 GHz database,$(G1450_MAKE) check-routed CHECKED_LAYOUT=$(G1450_LAYOUT_DIR)/final.odb)
+
+ci-steps-g1450late:
+	@$(call ci_step,1.45 GHz early sign-off,$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j 2 --early $(G1450_LAYOUT_DIR)/detail.def --out $(SIGNOFF_DIR)/ci_g1450_early)
+	@$(call ci_step,1.45 GHz equivalence,$(MAKE) g1450-equiv EQUIV_THREADS=4)
+
 ci-steps-g1600:
 	@$(call ci_step,1.6 GHz constraints up to date,$(MAKE) g1600-sdc-check)
 	@$(call ci_step,committed 1.6 GHz abstract against 1.3's,$(CI_G1600_ABSTRACT))
@@ -563,28 +503,14 @@ ci-steps-g1600late:
 	@$(call ci_step,1.6 GHz early sign-off,$(SIGNOFF) run signoff/$(TOP)_1600.toml -j 2 --early $(G1600_LAYOUT_DIR)/detail.def --out $(SIGNOFF_DIR)/ci_g1600_early)
 	@$(call ci_step,1.6 GHz equivalence,$(MAKE) g1600-equiv EQUIV_THREADS=4)
 
-ci-steps-eco2stage:
-	@$(call ci_step,ECO 2 reference and metal-only stage,$(MAKE) eco2-synth eco2-layout)
-	@$(call ci_step,ECO 2 frozen check,$(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml -j 2 --only frozen --out $(SIGNOFF_DIR)/ci_eco2_frozen)
-	@$(call ci_step,ECO 2 clock wiring and its failing copy,$(MAKE) eco2-clock-wiring eco2-clock-wiring-fails)
-	@$(call ci_step,ECO 2 equivalence,$(MAKE) eco2-equiv EQUIV_THREADS=4)
-
-ci-steps-eco2:
-	@$(call ci_step,function of laoag_sidx_1600_eco2,$(SIGNOFF) run signoff/$(TOP)_1600_eco2.toml -j $(CI_CORES) --only $(CI_ECO1_FUNCTION) --out $(SIGNOFF_DIR)/ci_eco2_function)
-
-ci-steps-eco1:
-	@$(call ci_step,ECO layout,$(MAKE) eco1-layout)
-	@$(call ci_step,routed ECO database,$(MAKE) check-routed LAYOUT_DIR=$(ECO1_LAYOUT_DIR) CHECKED_LAYOUT=)
-	@$(call ci_step,ECO equivalence,$(MAKE) eco1-equiv EQUIV_THREADS=4)
-
 # The whole sign-off, from every stage to GDS
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 # The views come first, since the sign-off holds the committed ones equal to them. Release 1.2
-# is built and signed off first, then ECO 1 is applied to its database and signed off as 1.3,
-# then the 1.6 GHz grade is built from the patched copy with its spare cells and signed off, and
-# last ECO 2 is made on its spares and signed off.
+# is built and signed off first, then the 1.45 GHz grade and the 1.6 GHz grade with spares, each
+# from its own copy of the sources. A verdict short of a pass on one grade still lets the other
+# grade and the own checks run, and fails the target at the end.
 signoff:
 	$(MAKE) layout $(LAYOUT_DIR)/power_sources.toml
 	@cmp -s $(LAYOUT_DIR)/power_sources.toml signoff/power_sources.toml || \
@@ -592,14 +518,7 @@ signoff:
 	$(MAKE) views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) check-targets check-routed check-clock-tree hold-buffers xcheck-netlist slvt scan-shift views-readback-fails slot-gates context-equiv
-	$(MAKE) eco1-signoff
-	status=0; $(MAKE) g1600-signoff || status=1; $(MAKE) eco2-signoff || status=1; exit $$status
-
-# ECO 1 alone, on a built 1.2 database
-eco1-signoff:
-	$(MAKE) eco1-src eco1-synth eco1-layout eco1-views
-	$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/eco1
-	$(MAKE) eco1-timing eco1-checks eco1-equiv eco1-equiv-old eco1-cross eco1-cross-bad latency-bad
+	status=0; $(MAKE) g1450-signoff || status=1; $(MAKE) g1600-signoff || status=1; $(MAKE) fix-cross || status=1; exit $$status
 
 # Hand-off views
 # The first line of the LEF, Liberty, pin order and SDC views names the script that wrote it and

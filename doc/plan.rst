@@ -209,7 +209,9 @@ A table index is 12 bits. The bank is ``index[3:0]`` and the row is
 ``index[11:4]``, which puts consecutive indices in different banks. SEG and
 ADJ share the index, and a bank returns both as one 160-bit word, SEG in
 [127:0] and ADJ in [159:128]. A macro that an access does not need is not
-enabled, and the bank returns its half of the word as zero.
+enabled, and the bank returns its half of the word as zero. The bank's clock
+gate stays open for every read until BRD has loaded, so a table read with
+neither select still loads an all-zero word.
 
 Lists are stored bottom first and grow in depth, by chaining entries through
 next pointers, rather than in entry width. This is the way the fixed-width
@@ -633,7 +635,9 @@ SRAM contents survive. The core's read word is not reset. It loads only for
 a read command, which keeps data stable while the APB side samples it. The
 APB registers keep their values. The APB side learns of the reset through
 its synchronizer, refuses core accesses while it sees the core in reset, and
-sets the sticky bit STATUS.core_reset.
+sets the sticky bit STATUS.core_reset. That bit reads 1 from the first access
+that sees the core in reset, and a write of 1 that completes while the APB
+side still sees the core in reset leaves it set.
 
 An APB reset alone clears the APB registers (shadows, staged table words,
 the last table read) and both halves of the handshake. A command that the

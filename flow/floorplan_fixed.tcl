@@ -1,4 +1,4 @@
-# Outline, rows and tracks of the 1.6 GHz grade: release 1.3's, fixed at RTL freeze
+# Outline, rows and tracks of both grades: release 1.3's, fixed at RTL freeze
 
 source flow/libraries.tcl
 
@@ -12,9 +12,9 @@ read_lef $platform/lef/fakeram7_256x32.lef
 read_verilog $::env(SYNTH_NETLIST)
 link_design laoag_sidx
 
-# Die and core as the 1.45 GHz floorplan derived them from the 1.1 netlist. The RTL has not
-# changed since, so the outline is not derived again from the larger 625 ps netlist, and
-# macros, pins and the power grid, which place from the core, land where they are in 1.3.
+# Die and core as the 1.45 GHz floorplan derived them from the 1.1 netlist. The outline is not
+# derived again from later netlists (625 ps, the function patches and the fixes), so macros,
+# pins and the power grid, which place from the core, land where they are in 1.3.
 set die_width 203.040
 set die_height 304.560
 set margin_x 1.728

@@ -1,6 +1,7 @@
-# The 1.6 GHz grade: release 1.3's function, synthesized and laid out again at 625 ps (release 1.4)
+# The 1.6 GHz grade: function version 3 (ECO 2 of release 1.5) with the fixes in eco/fix, laid out whole at
+# 625 ps with a field of spare cells
 include = ["signoff/laoag_sidx_1600.limits.toml", "signoff/power_sources.toml"]
-design = "design_1600.json"
+design = "eco/fix/design_1600.json"
 
 [files]
 synth = "build/g1600/synth/laoag_sidx.v"
@@ -10,11 +11,11 @@ gds = "build/g1600/layout/final.gds"
 # SRAM macros: the kit's views, our own simulation models
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco1/src/tb/models/fakeram_256x128.v"]
+model = ["build/g1600/src/tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["build/eco1/src/tb/models/fakeram7_256x32.v"]
+model = ["build/g1600/src/tb/models/fakeram7_256x32.v"]
 
 # modes
 [[mode]]

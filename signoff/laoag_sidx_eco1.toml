@@ -1,40 +1,20 @@
-# ECO 1 on the release 1.2 layout: reserved labels and ID version 2 (release 1.3)
+# The 1.45 GHz grade: function version 2 (ECO 1 of release 1.3) with the fixes in eco/fix, laid out whole
 include = ["signoff/laoag_sidx_eco1.limits.toml", "signoff/power_sources.toml"]
-design = "eco/eco1/design.json"
+design = "eco/fix/design.json"
 
 [files]
-synth = "build/eco1/synth/laoag_sidx.v"
-def = "build/eco1/layout/final.def"
-gds = "build/eco1/layout/final.gds"
+synth = "build/g1450/synth/laoag_sidx.v"
+def = "build/g1450/layout/final.def"
+gds = "build/g1450/layout/final.gds"
 
 # SRAM macros: the kit's views, our own simulation models
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco1/src/tb/models/fakeram_256x128.v"]
+model = ["build/g1450/src/tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["build/eco1/src/tb/models/fakeram7_256x32.v"]
-
-# The start of the ECO: the release 1.2 final layout (its DEF, which the ECO script's database was
-# written with), whose outline, pins, clock tree and cell places are kept
-[frozen]
-start = "build/layout/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-
-# Goals of the late change, set from the resynthesized reference before the first ECO run. In the
-# fan-in cones of the 202 registers that read the changed terms (the 198 whose next state changes,
-# and bit 0 of each lane's merge_result), the reference holds 3,506 cells against the 1.2
-# netlist's 3,394, so the ECO may add at most those 112. Each added
-# cell routes its output net and at most the nets of its inputs again, 3.09 a cell in the
-# reference's cones, which bounds the nets routed again at 112 x 4.09.
-[[goal]]
-figure = "cells_added"
-max = 112
-
-[[goal]]
-figure = "nets_rerouted"
-max = 458
+model = ["build/g1450/src/tb/models/fakeram7_256x32.v"]
 
 # modes
 [[mode]]
@@ -127,11 +107,11 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
-# Committed hand-off views of release 1.3, held equal to the ones written from the ECO layout
+# Committed hand-off views of the 1.45 GHz grade, held equal to the ones written from its layout
 [[rebuilt]]
 committed = "views/laoag_sidx_eco1.lef"
-built = "build/eco1/views/laoag_sidx.lef"
+built = "build/g1450/views/laoag_sidx.lef"
 
 [[rebuilt]]
 committed = "views/laoag_sidx_eco1_pins.csv"
-built = "build/eco1/views/laoag_sidx_pins.csv"
+built = "build/g1450/views/laoag_sidx_pins.csv"
