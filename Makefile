@@ -95,6 +95,11 @@ script_place = $(PLACE_SCRIPT)
 script_route = $(ROUTE_SCRIPT)
 script_final = flow/eco.tcl
 
+# A grade may have the last repair round aim for hold above zero.
+FINAL_HOLD_AIM ?=
+export FINAL_HOLD_AIM
+settings_final = $(if $(FINAL_HOLD_AIM), final_hold_aim=$(FINAL_HOLD_AIM))
+
 # Static pattern rules: make chains one implicit rule at most once, so on a clean checkout
 # a pattern rule could not build detail.odb from scan_stitch.odb from place.odb.
 STAGES = floorplan macros taps pins pdn scan_swap place scan_stitch detail cts groute route final
@@ -103,7 +108,7 @@ STAGE_DATABASES = $(foreach stage,$(STAGES),$(LAYOUT_DIR)/$(stage).odb)
 
 .SECONDEXPANSION:
 $(STAGE_STAMPS): $(LAYOUT_DIR)/%.sha256: $$(inputs_$$*) tools/tools.mk FORCE
-	$(call stamp,$(inputs_$*) tools/tools.mk,$(LAYOUT) platform=$(PLATFORM_DIR))
+	$(call stamp,$(inputs_$*) tools/tools.mk,$(LAYOUT) platform=$(PLATFORM_DIR)$(settings_$*))
 
 # The log records wall time and peak memory of each stage.
 $(STAGE_DATABASES): $(LAYOUT_DIR)/%.odb: $(LAYOUT_DIR)/%.sha256
@@ -201,7 +206,7 @@ $(G1450_DIR)/src.sha256 $(G1600_DIR)/src.sha256: $(BUILD)/%/src.sha256: $(ECO1_S
 $(G1450_SRC)/applied.sha256 $(G1600_SRC)/applied.sha256: $(BUILD)/%/src/applied.sha256: $(BUILD)/%/src.sha256
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r rtl model tb $(@D)/
-	for patch in $($(call grade_var,$*)_PATCHES); do patch -p1 -s -d $(@D) < $$patch || exit 1; done
+	for patch in $($(call grade_var,$*)_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $$patch || exit 1; done
 	cp $< $@
 
 # The 1.45 GHz grade
@@ -267,11 +272,13 @@ g1450-signoff:
 G1600_LAYOUT_DIR = $(G1600_DIR)/layout
 G1600_NETLIST = $(G1600_DIR)/synth/$(TOP).v
 G1600_SDC = constraints/laoag_sidx_1600_func.sdc
+# The last repair round aims for 5 ps of hold: the first layout of the fixes read +2.6 ps at FF in
+# the flow and -0.3 ps in the sign-off, on scan_in[31] into a context register's scan input.
 G1600_SETTINGS = SYNTH_DIR=$(G1600_DIR)/synth LAYOUT_DIR=$(G1600_LAYOUT_DIR) VIEWS_DIR=$(G1600_DIR)/views \
   RTL="$(G1600_RTL)" FUNC_SDC=$(G1600_SDC) FLOORPLAN_SCRIPT=flow/floorplan_fixed.tcl \
   LAYOUT_SETTINGS=tools/layout_settings_1600.tcl LAYOUT_SETTINGS_READS=$(LAYOUT_SETTINGS) \
   PLACE_SCRIPT=flow/place_spares.tcl PLACE_EXTRA="flow/place_spares.tcl flow/spares.tcl" \
-  ROUTE_SCRIPT=flow/route_spares.tcl ROUTE_EXTRA="flow/route_spares.tcl flow/spare_ties.tcl"
+  ROUTE_SCRIPT=flow/route_spares.tcl ROUTE_EXTRA="flow/route_spares.tcl flow/spare_ties.tcl" FINAL_HOLD_AIM=5
 G1600_MAKE = $(MAKE) $(G1600_SETTINGS)
 
 .PHONY: g1600-sdc g1600-sdc-check g1600-synth g1600-place g1600-layout g1600-stage g1600-picture g1600-views g1600-abstract g1600-abstract-fails \

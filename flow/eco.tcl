@@ -68,12 +68,16 @@ puts [format "eco: routed database at setup %.1f ps, hold %.1f ps, %d router vio
 # legalized, and only the nets of changed cells are routed again. Where the router left a knot,
 # the cells within a micron of it get a site of room on each side, and their nets and those that
 # the marker names are routed again.
+# A grade may ask for hold above zero here (FINAL_HOLD_AIM, in ps), because the sign-off refers
+# each port budget to a register of its own choice, which can sit a few ps from the flow's.
+set hold_aim [expr {[info exists ::env(FINAL_HOLD_AIM)] && $::env(FINAL_HOLD_AIM) ne "" ? $::env(FINAL_HOLD_AIM) : 0.0}]
+set hold_options [expr {$hold_aim > 0 ? [list -hold_margin $hold_aim] : {}}]
 set drc_report $::env(LAYOUT_DIR)/final_drc.rpt
-if {$setup < 0 || $hold < 0 || [llength $markers]} {
+if {$setup < 0 || $hold < $hold_aim || [llength $markers]} {
   eco_begin
-  if {$setup < 0 || $hold < 0} {
+  if {$setup < 0 || $hold < $hold_aim} {
     repair_setup
-    repair_hold
+    repair_hold {*}$hold_options
   }
 
   set reach [expr {round(1.0 * $dbu)}]
