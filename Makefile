@@ -238,10 +238,10 @@ g1450-picture: g1450-layout
 g1450-views: g1450-layout
 	$(G1450_MAKE) views EXTRA_LAYOUT_SOURCES="rtl $(filter %/rtl.patch,$(G1450_PATCHES)) flow/floorplan_fixed.tcl"
 
-# The abstract and pin order must equal release 1.3's apart from the header line.
+# The abstract and pin order must equal release 1.2's, and so 1.3's, apart from the header line.
 g1450-abstract:
 	scripts/compare_abstract.sh $(G1450_DIR)/views/$(TOP).lef $(G1450_DIR)/views/$(TOP)_pins.csv \
-	  views/$(TOP)_eco1.lef views/$(TOP)_eco1_pins.csv
+	  views/$(TOP).lef views/$(TOP)_pins.csv
 
 # Proof of the last netlist of the 1.45 GHz flow against its RTL
 g1450-equiv: g1450-layout
