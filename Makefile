@@ -325,11 +325,11 @@ g1600-picture: g1600-layout
 g1600-views: g1600-layout
 	$(G1600_MAKE) views EXTRA_LAYOUT_SOURCES="rtl $(filter %/rtl.patch,$(G1600_PATCHES)) $(FUNC_SDC) flow/floorplan_fixed.tcl"
 
-# The abstract and pin order of the 1.6 GHz grade must equal release 1.3's committed ones apart
-# from the header line, and the comparison must fail on copies with one pin moved.
+# The abstract and pin order of the 1.6 GHz grade must equal release 1.2's committed ones, and so
+# 1.3's, apart from the header line, and the comparison must fail on copies with one pin moved.
 g1600-abstract:
 	scripts/compare_abstract.sh $(G1600_DIR)/views/$(TOP).lef $(G1600_DIR)/views/$(TOP)_pins.csv \
-	  views/$(TOP)_eco1.lef views/$(TOP)_eco1_pins.csv
+	  views/$(TOP).lef views/$(TOP)_pins.csv
 
 g1600-abstract-fails:
 	tests/cases/abstract_match/run.sh
@@ -442,7 +442,7 @@ CI_BRANCHES = function gates layout early checks equiv g1450 g1450late g1600 g16
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_GRADE_FUNCTION = lock,design,bench
 CI_G1600_ABSTRACT = scripts/compare_abstract.sh views/$(TOP)_1600.lef views/$(TOP)_1600_pins.csv \
-  views/$(TOP)_eco1.lef views/$(TOP)_eco1_pins.csv
+  views/$(TOP).lef views/$(TOP)_pins.csv
 ci_step = echo "ci: $(1)"; start=$$(date +%s); $(2) || exit 1; echo "ci: $(1) took $$(($$(date +%s) - start)) s"
 
 .PHONY: $(addprefix ci-,$(CI_BRANCHES)) $(addprefix ci-steps-,$(CI_BRANCHES))
@@ -500,7 +500,7 @@ ci-steps-g1450late:
 
 ci-steps-g1600:
 	@$(call ci_step,1.6 GHz constraints up to date,$(MAKE) g1600-sdc-check)
-	@$(call ci_step,committed 1.6 GHz abstract against 1.3's,$(CI_G1600_ABSTRACT))
+	@$(call ci_step,committed 1.6 GHz abstract against 1.2's,$(CI_G1600_ABSTRACT))
 	@$(call ci_step,abstract comparison on moved pins,$(MAKE) g1600-abstract-fails)
 	@$(call ci_step,1.6 GHz synthesis and layout through the ECO stage,$(MAKE) g1600-layout)
 	@$(call ci_step,routed 1.6 GHz database,$(G1600_MAKE) check-routed)
