@@ -142,20 +142,53 @@ proc spare_blockages_cut {regions wires} {
   return $made
 }
 
-# Blockages over the given spare input pins, cut around their tie wires
+# Blockages over the given spare input pins, cut around their tie wires and around any other
+# wire that passes within reach. The router's check also takes a piece of blockage inside the
+# end-of-line keep-out of a wire that ends beside a pin for a fault (Lef58EolKeepOut on M2).
 proc spare_blockages_carve {pins} {
   set regions {}
   set wires {}
-  set nets {}
   foreach iterm $pins {
     set pin [$iterm getBBox]
     foreach layer {M1 V1 M2} {
       lappend regions [list $layer [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
     }
-    dict set nets [$iterm getNet] 1
   }
-  foreach net [dict keys $nets] {
-    set wires [concat $wires [spare_wire_boxes $net]]
+
+  # regions by layer and square micron, so that only wires near a pin are cut around
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$dbu / 10}]
+  set near {}
+  foreach region $regions {
+    lassign $region layer x0 y0 x1 y1
+    for {set x [expr {($x0 - $reach) / $dbu}]} {$x <= ($x1 + $reach) / $dbu} {incr x} {
+      for {set y [expr {($y0 - $reach) / $dbu}]} {$y <= ($y1 + $reach) / $dbu} {incr y} {
+        dict set near $layer,$x,$y 1
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach box [spare_wire_boxes $net] {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer ni {M1 V1 M2}} {
+        continue
+      }
+      set found 0
+      for {set x [expr {$x0 / $dbu}]} {$x <= $x1 / $dbu && !$found} {incr x} {
+        for {set y [expr {$y0 / $dbu}]} {$y <= $y1 / $dbu} {incr y} {
+          if {[dict exists $near $layer,$x,$y]} {
+            set found 1
+            break
+          }
+        }
+      }
+      if {$found} {
+        lappend wires $box
+      }
+    }
   }
   return [spare_blockages_cut $regions $wires]
 }
@@ -221,5 +254,5 @@ proc spare_ties_route {drc_report} {
   if {$violations || [llength $unrouted]} {
     error "spare ties: $violations router violations, [llength $unrouted] tie nets unrouted ([lrange $unrouted 0 4])"
   }
-  puts "spare ties: every tie net routed, no violation; $carved blockages back, cut around the tie wires"
+  puts "spare ties: every tie net routed, no violation; $carved blockages back, cut around the wires beside them"
 }
