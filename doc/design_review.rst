@@ -13,7 +13,11 @@ the 1.2 layout that keeps the special-purpose labels out of the tables.
 Finding R27 came from writing the testbench patch of release 1.3, and
 release 1.3.1 fixes it in the specification. Findings R28 to R33 came from
 the review of the plan for release 1.4, a second speed grade at 1.6 GHz
-built from the 1.3 sources on the 1.3 outline.
+built from the 1.3 sources on the 1.3 outline, and findings R34 to R38 from
+the review of the plan for release 1.5, spare cells and a metal-only ECO.
+Findings R39 and R40 are two defects of the RTL found with directed cases
+at the ports, which both grades now mend (design specification, section
+Grades laid out whole).
 Each fix below is part of the specification, and each row names the
 testbench run or the layout run that covers it.
 
@@ -450,3 +454,24 @@ testbench run or the layout run that covers it.
        states it as the one stimulus change the function forces, and tests
        TTL 0 and 1 in cases of its own. Random traffic keeps its random TTL.
      - the ECO 2 bench at seeds 1 to 12 and ``make eco2-cross``
+   * - R39
+     - STATUS.core_reset is set one ``pclk`` edge after the APB side first
+       sees the core in reset: a read completing at edge 5 after the fall of
+       ``rst_n`` returns 0x0000_0002, and a write of 1 completing at edge 4
+       after the rise clears the bit although that access was answered
+       while the core was still seen in reset.
+     - Minor
+     - Bit 0 reads the sticky register or the synchronized core reset, and
+       the clear is ignored while the early output of the APB side's
+       synchronizer of ``rst_n`` is high (``eco/fix/rtl.patch``).
+     - the reset run of ``eco/fix/tb.patch`` and ``make fix-cross``
+   * - R40
+     - A table read with neither select enables no macro, so the bank's
+       clock gate is shut when BRD should load the zero word, and
+       ``TREAD0`` to ``TREAD4`` take the word that a lane read from that
+       bank the cycle before (about one read in seven at 4 lanes).
+     - Minor
+     - Two registers a bank hold the gate open for every read until BRD
+       has loaded. Lane requests always select a macro, so only the table
+       port met the shut gate (``eco/fix/rtl.patch``).
+     - the tables run of ``eco/fix/tb.patch`` and ``make fix-cross``

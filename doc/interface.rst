@@ -336,8 +336,8 @@ APB-domain registers
      - ID
      - RO
      - 0x51D0_0200 + LANES
-     - [7:0] LANES, [15:8] version (2; 3 on the 1.6 GHz grade after ECO 2,
-       whose reset value is 0x51D0_0300 + LANES), [31:16] 0x51D0.
+     - [7:0] LANES, [15:8] version (2; 3 on the 1.6 GHz grade, whose reset
+       value is 0x51D0_0300 + LANES), [31:16] 0x51D0.
    * - 0x004
      - STATUS
      - RO, W1C
@@ -618,7 +618,7 @@ its reads. Software keeps lists whole by replacing them make-before-break.
   accepted, but only the range's labels from 16 up select entries. An active
   label below 16 reads no table (design specification, section
   Classification).
-* **TTL run out (version 3).** On the 1.6 GHz grade after ECO 2, a
+* **TTL run out (version 3).** On the 1.6 GHz grade, a
   descriptor with ``lse_count`` 1 to 4 whose active TTL is 0 or 1 leaves as
   EXPIRED (5) with its LSEs unchanged and reads no table, whatever the
   ranges hold. Software that counts results per code must expect code 5 on
@@ -720,7 +720,9 @@ ignored.
 Changes in release 1.5
 ======================
 
-The 1.6 GHz grade after ECO 2 (``laoag_sidx_1600_eco2``) is version 3. A
+The 1.6 GHz grade (``laoag_sidx_1600``) is version 3. Release 1.5 made it
+by ECO 2 on the grade's layout with spares, and the grade is now laid out
+whole from the version 3 sources. A
 descriptor with ``lse_count`` 1 to 4 whose active LSE has TTL 0 or 1 leaves
 with result 5, EXPIRED, after the steps for ``lse_count`` 0 (PASS) and 5 to 7
 (INVALID) and before the step for a label below 16 (design specification,
@@ -730,8 +732,7 @@ lane, otherwise right after the older descriptor of its lane). It counts in
 ACCEPTED and EMITTED and not in INVALID. ID reads 0x51D0_0300 + ``LANES``
 (0x51D0_0304). Ports, pins, the other results, latencies, throughput, the
 other registers, the outcomes where requests meet and the effect of each
-reset are as in version 2. The 1.45 GHz grade and the 1.6 GHz grade before
-ECO 2 stay at version 2.
+reset are as in version 2. The 1.45 GHz grade stays at version 2.
 
 .. list-table:: Result code added in version 3
    :header-rows: 1

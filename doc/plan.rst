@@ -1396,26 +1396,25 @@ descriptors/s, 1.6 per lane. SRAM power grows with the clock, so the static
 IR drop is judged with 3.32 mW for each SEG macro and 1.33 mW for each ADJ
 macro (3.0 and 1.2 mW times 1.6 / 1.45, rounded up).
 
-The sources are those of the ECO configuration: the frozen RTL with the
-patches of ``eco/eco1`` applied to the copy in ``build/eco1/src``. Nothing
-is folded into the frozen sources, so make still rebuilds the 1.2 database,
-the ECO on it and the 1.6 GHz layout, and ``make signoff`` signs off all
-three. The testbench is 1.3's. The synthesis script is unchanged and
+The sources are the frozen RTL with patches that make applies to a copy of
+the grade's own (see Grades laid out whole). Nothing is folded into the
+frozen sources, so make still rebuilds the 1.2 database. The synthesis
+script is unchanged and
 reads the grade's constraints, ``constraints/laoag_sidx_1600_func.sdc``.
 ``make g1600-sdc`` generates that file from the 1.45 GHz one with only the
 period line replaced, so that the two cannot drift apart, and
 ``make g1600-sdc-check`` in CI fails where it is out of date. Shift mode
 uses the 1.45 GHz shift constraints as they are.
 
-The outline was fixed at the RTL freeze of release 1.1 and the RTL has not
-changed, so the grade's floorplan stage (``flow/floorplan_fixed.tcl``)
-takes die and core as fixed figures instead of deriving the core from the
+The outline was fixed at the RTL freeze of release 1.1, so the grade's
+floorplan stage (``flow/floorplan_fixed.tcl``), which the 1.45 GHz grade
+now uses as well, takes die and core as fixed figures instead of deriving the core from the
 netlist's area. The macro, pin and grid stages place from that core exactly
 as in 1.3. The starting utilization is reported against the 66% at which
-the outline was sized, and the die never grows. The 625 ps netlist has
-63,476 cells and 11,207.9 um2 of cell area, slightly less than the 1.3
+the outline was sized, and the die never grows. In release 1.4 the 625 ps
+netlist had 63,476 cells and 11,207.9 um2 of cell area, slightly less than the 1.3
 reference netlist's 64,267 cells and 11,246.8 um2, because synthesis finds
-the clock out of reach and then maps for what it can reach. It starts at
+the clock out of reach and then maps for what it can reach. It started at
 65.71% of the core with taps, against 65.75% for the 1.2 layout that 1.3
 kept.
 
@@ -1591,8 +1590,8 @@ count as accepted and emitted, and not as INVALID. The ID register reads
    :widths: 8 46 46
 
    * - Step
-     - Version 2 (1.45 GHz grade, 1.6 GHz before ECO 2)
-     - Version 3 (1.6 GHz after ECO 2)
+     - Version 2 (1.45 GHz grade)
+     - Version 3 (1.6 GHz grade)
    * - 1
      - ``lse_count`` 0 gives PASS
      - ``lse_count`` 0 gives PASS
@@ -1647,6 +1646,9 @@ expired. Random traffic keeps its random TTL, so EXPIRED also appears there.
 The metal-only stage
 --------------------
 
+In release 1.5 ECO 2 was made in metal on the spares. Since the fixes the
+grade is laid out whole from the version 3 sources, so this stage and its
+checks are outside the build, and they run at commit 8971993.
 ``flow/eco2.tcl`` takes a copy of the 1.6 GHz final database with spares
 and writes ``build/eco2/layout``. Every cell of the start keeps its master
 and place. The patch is made of spare cells alone, each taken from the
@@ -1698,7 +1700,7 @@ first routed run showed that the router takes a changed net's old wire out
 whole, and some of the nets the patch joins had wire on M5 and M6, so only
 V6 and M7 stay frozen. The patch changes 11 masks, M1 to M6 and V1 to V5.
 
-ECO 2 does not meet 625 ps at SS. The placer put the TTL bits of lanes 1 to
+ECO 2 did not meet 625 ps at SS. The placer put the TTL bits of lanes 1 to
 3 at both ends of their stripes, so the expiry term of lane 1 crosses 178 um
 before it gates ``new_valid``, which the request count adds and which
 cannot be gated nearer the counter with an AND or OR. After four routed
@@ -1707,3 +1709,76 @@ is listed with its cause (``runs/eco2.rst``). A later metal fix of this kind
 on this layout must expect the same, and a layout meant for such fixes would
 place a lane's input register together or leave spare flops. ``make eco2-clock-wiring`` sees every clock net with
 the start's pins and wiring, and fails on a copy with one clock wire moved.
+
+
+Grades laid out whole
+=====================
+
+Two defects of the RTL that every configuration shares are mended by
+``eco/fix/rtl.patch``. STATUS.core_reset (bit 0) was set one ``pclk`` edge
+after the APB side first saw the core in reset, so the first access that saw
+it read 0x0000_0002, and a write of 1 that completed at edge 4 after the rise
+cleared the bit although that access was answered while the core was still
+seen in reset. Bit 0 now reads the sticky register or the synchronized core
+reset, and the clear is ignored while the early output of the APB side's
+synchronizer of ``rst_n`` is high, which it stays one edge longer than the
+core reset. No register is added for that.
+
+A table read with neither select enabled no macro, so after its BADDR edge
+no term held the bank's clock gate open, and BRD kept the word of the lane
+read before it, which then reached ``TREAD0`` to ``TREAD4``. Each bank now
+has two more registers: one marks that BADDR holds a read, whatever its
+selects, and one that BRD loads at the next edge. Both hold the gate open,
+so every read, with or without selects, ends with BRD loading its word, zero
+where a half was not selected. Lane requests always select at least one
+macro, so only the table port met the closed gate.
+
+Every grade had been laid out, so both grades are synthesized and laid out
+again from copies of their own, with the fixes applied after the function
+patches. The ECO 1 and ECO 2 stages are no longer needed and are outside the
+build. Their scripts and configurations stay in the tree and run at commit
+8971993.
+
+.. list-table:: Sources of the configurations
+   :header-rows: 1
+   :widths: 22 20 34 10 14
+
+   * - Configuration
+     - Grade
+     - Patches on the frozen RTL
+     - Version
+     - Build folder
+   * - ``laoag_sidx``
+     - 1.45 GHz, release 1.2
+     - none
+     - 1
+     - ``build``
+   * - ``laoag_sidx_eco1``
+     - 1.45 GHz
+     - ``eco/eco1``, ``eco/fix``
+     - 2
+     - ``build/g1450``
+   * - ``laoag_sidx_1600``
+     - 1.6 GHz, with spares
+     - ``eco/eco1``, ``eco/eco2``, ``eco/fix``
+     - 3
+     - ``build/g1600``
+
+``laoag_sidx`` is release 1.2's database, built from the frozen RTL and
+checked with the locked bench, and it keeps both defects. The two grades
+use the fixed outline of ``flow/floorplan_fixed.tcl`` and the 1.2 stages,
+and the 1.6 GHz grade keeps its field of spare cells, all on their ties,
+for a later fix in metal. Its last repair round aims for 5 ps of hold
+rather than 0, because the sign-off refers each port budget to a register
+of its own choice, and on the first layout of the fixes that put a scan
+input's hold at FF 2.9 ps below the flow's figure.
+
+The bench of the fixes is ``eco/fix/tb.patch``, applied after the grade's
+own bench patches and written from the interface specification. The reset
+run reads and writes STATUS back to back through eight core resets, so that
+a read and a write of 1 complete at each of edges 1 to 8 after both the fall
+and the rise of ``rst_n``, and judges each access by the edge at which it
+completes. The table run makes 128 reads with neither select while the lanes
+read every bank at 70% of cycles, and reads with one select beside them.
+``make fix-cross`` runs both on each grade's RTL without the fixes, where the
+new checks alone fail, and with them, where every run passes.
