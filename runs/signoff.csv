@@ -23,22 +23,22 @@ laoag_sidx_1600,bench_bank_access_cycles,4
 laoag_sidx_1600,bench_block_latency_cycles,7
 laoag_sidx_1600,bench_descriptors_per_cycle,4
 laoag_sidx_1600,bench_lanes,4
-laoag_sidx_1600,bench_random_descriptors_per_cycle,3.641
-laoag_sidx_1600,cell_area_um2,14779.1
+laoag_sidx_1600,bench_random_descriptors_per_cycle,3.673
+laoag_sidx_1600,cell_area_um2,14826.5
 laoag_sidx_1600,core_area_um2,25973.9
 laoag_sidx_1600,die_area_um2,61837.9
 laoag_sidx_1600,excepted_endpoints,958
 laoag_sidx_1600,exceptions,12
-laoag_sidx_1600,hold_slack_ns,0.00359
+laoag_sidx_1600,hold_slack_ns,0.003182
 laoag_sidx_1600,lane_throughput_gdesc_per_s,1.6
 laoag_sidx_1600,max_delays_ns,0.625
 laoag_sidx_1600,period_ns,0.625
-laoag_sidx_1600,power_mw,132.113
-laoag_sidx_1600,setup_slack_ns,0.005726
-laoag_sidx_1600,synth_cells,63476
+laoag_sidx_1600,power_mw,132.102
+laoag_sidx_1600,setup_slack_ns,0.011072
+laoag_sidx_1600,synth_cells,63651
 laoag_sidx_1600,throughput_gdesc_per_s,6.4
-laoag_sidx_1600,timed_endpoints,101716
-laoag_sidx_1600,wire_length_um,1.36475e+06
+laoag_sidx_1600,timed_endpoints,101848
+laoag_sidx_1600,wire_length_um,1.32336e+06
 laoag_sidx_1600_eco2,bench_bank_access_cycles,4
 laoag_sidx_1600_eco2,bench_block_latency_cycles,7
 laoag_sidx_1600_eco2,bench_descriptors_per_cycle,4
@@ -64,18 +64,18 @@ laoag_sidx_eco1,bench_block_latency_cycles,7
 laoag_sidx_eco1,bench_descriptors_per_cycle,4
 laoag_sidx_eco1,bench_lanes,4
 laoag_sidx_eco1,bench_random_descriptors_per_cycle,3.641
-laoag_sidx_eco1,cell_area_um2,14695.1
+laoag_sidx_eco1,cell_area_um2,14626.5
 laoag_sidx_eco1,core_area_um2,25973.9
 laoag_sidx_eco1,die_area_um2,61837.9
-laoag_sidx_eco1,excepted_endpoints,958
+laoag_sidx_eco1,excepted_endpoints,960
 laoag_sidx_eco1,exceptions,12
-laoag_sidx_eco1,hold_slack_ns,0.0073
+laoag_sidx_eco1,hold_slack_ns,0.009256
 laoag_sidx_eco1,lane_throughput_gdesc_per_s,1.45012
 laoag_sidx_eco1,max_delays_ns,0.6896
 laoag_sidx_eco1,period_ns,0.6896
-laoag_sidx_eco1,power_mw,123.045
-laoag_sidx_eco1,setup_slack_ns,0.025606
-laoag_sidx_eco1,synth_cells,64267
+laoag_sidx_eco1,power_mw,122.566
+laoag_sidx_eco1,setup_slack_ns,0.025026
+laoag_sidx_eco1,synth_cells,64288
 laoag_sidx_eco1,throughput_gdesc_per_s,5.80046
-laoag_sidx_eco1,timed_endpoints,101716
-laoag_sidx_eco1,wire_length_um,1.36669e+06
+laoag_sidx_eco1,timed_endpoints,101849
+laoag_sidx_eco1,wire_length_um,1.32079e+06
