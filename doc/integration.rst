@@ -203,8 +203,8 @@ A layout built from sources that differ from that commit carries the commit
 with ``-modified``. The LEF abstract and the pin order are kept under
 ``views/`` in the repository as well, and the sign-off compares them with
 the ones just built. The Liberty models stay out of the repository, because
-each is over 5 MB, as do the GDS, netlist and SPEF. Release 1.3 has views
-of its own (see Release 1.3).
+each is over 5 MB, as do the GDS, netlist and SPEF. Each grade has views
+of its own (see Grades).
 
 Once written, the views are read back in a fresh OpenROAD session, as a
 chip build reads them. The session reads the abstract over the kit's
@@ -416,11 +416,11 @@ lane's context buffer and one gate for its MERGE1 registers, 120 gates in
 all, and the lane input registers stay on the free clock. The chip delivers
 each clock to its north pin and balances it against the block's insertion
 delay, which the timing models give as their clock tree paths. The table
-gives that delay on the release 1.2 layout, from the pin to the register clock
-pins, read by ``make check-clock-tree`` (range) and by the sign-off (mean
-at the registers).
+gives that delay on the 1.45 GHz grade's layout, from the pin to the register
+clock pins, read by ``make g1450-checks`` (range) and by the sign-off (mean
+at the registers). The 1.6 GHz grade has its own (see Grades).
 
-.. list-table:: Clock insertion delay
+.. list-table:: Clock insertion delay of the 1.45 GHz grade
    :header-rows: 1
    :widths: 20 20 30 30
 
@@ -430,24 +430,24 @@ at the registers).
      - Mean at the registers
    * - ``clk``
      - SS
-     - 356.3 to 485.9 ps
-     - 391.6 ps
+     - 349.5 to 476.7 ps
+     - 394.4 ps
    * - ``clk``
      - FF
-     - 195.4 to 262.4 ps
-     - 219.4 ps
+     - 192.2 to 264.9 ps
+     - 220.1 ps
    * - ``pclk``
      - SS
-     - 210.0 to 255.4 ps
-     - 227.0 ps
+     - 212.8 to 257.2 ps
+     - 245.0 ps
    * - ``pclk``
      - FF
-     - 120.4 to 145.6 ps
-     - 131.5 ps
+     - 120.4 to 145.8 ps
+     - 138.3 ps
 
 The table holds for func. In shift, ``clk`` has the same range, and its
-mean at the registers, the APB registers included, is 391.6 ps at SS and
-219.5 ps at FF.
+mean at the registers, the APB registers included, is 394.6 ps at SS and
+220.3 ps at FF.
 
 The timing models cover two corners, each written in a session that loads
 only that corner's libraries: ``laoag_sidx_slow.lib`` at SS (0.63 V,
@@ -607,73 +607,62 @@ their LEF pins. Every figure that rests on them is therefore an estimate:
 the slack of paths into and out of the SRAMs (the bank cycles X2 and X3),
 the timing models' arcs that pass through them, the static IR drop, which
 uses 3.0 mW for each SEG macro and 1.2 mW for each ADJ macro, and the power,
-of which the SRAMs are about 99.5 of 123.1 mW at TT. DRC and LVS do not see
+of which the SRAMs are about 99.4 of 122.6 mW at TT on the 1.45 GHz grade. DRC and LVS do not see
 inside the macros.
 
-Release 1.3
-===========
+Grades
+======
 
-Release 1.3 is the layout of release 1.2 with one functional ECO (design
-specification, section Release 1.3). It keeps 1.2's outline, pins, pin
-order, clock tree and cell placement, and adds a few combinational cells in
-the lanes and in the APB read path. The abstract and the pin order are
-therefore 1.2's, and ``views/laoag_sidx_eco1.lef`` and
-``views/laoag_sidx_eco1_pins.csv`` differ from ``views/laoag_sidx.lef`` and
-``views/laoag_sidx_pins.csv`` only in their first line. The timing models,
-netlist, SPEF, GDS and SDC views of 1.3 must be taken from
-``make eco1-views``, which writes them from the ECO database into
-``build/eco1/views`` under the same file names as ``make views``. They are
-not committed.
+The block comes in two speed grades on the same die, with the same pins,
+pin order, macro places and supply straps, so either drops in for the
+other. Each grade is laid out whole from a copy of its own sources (design
+specification, section Grades laid out whole), and chip integration takes
+its views from the grade's own folder, under the same file names as
+``make views``.
 
-Software sees three changes. ID reads 0x51D0_0204 at ``LANES`` = 4, against
-0x51D0_0104 in release 1.2. The special-purpose labels 0 to 15 never select
-a table entry, whatever the ranges hold. A continuing segment-list entry
-whose stored binding label is below 16 now ends the pass as INVALID and
-counts in the INVALID counter, so software should store no such label.
-Everything else at the ports and registers is as in release 1.2 (interface
-specification, section Changes from release 1.2).
+.. list-table:: What chip integration takes
+   :header-rows: 1
+   :widths: 18 18 12 26 26
 
-Release 1.3.1 hands over the layouts and views of release 1.3 unchanged.
-It corrects the latency that the interface specification gives for a
-descriptor that reads no table (PASS, and INVALID by ``lse_count``): 3
-cycles when its lane is empty, and otherwise right after the older
-descriptor of its lane is handed over, where releases 1.2 and 1.3 gave 7.
-The header editor sees the same order as before, and such descriptors may
-reach it earlier than the 1.3 documents said.
+   * - Grade
+     - Configuration
+     - Version (ID[15:8])
+     - Views
+     - Committed abstract and pin order
+   * - 1.45 GHz (689.6 ps)
+     - ``laoag_sidx_eco1``
+     - 2
+     - ``make g1450-views`` into ``build/g1450/views``
+     - ``views/laoag_sidx_eco1.lef``, ``views/laoag_sidx_eco1_pins.csv``
+   * - 1.6 GHz (625 ps), with spares
+     - ``laoag_sidx_1600``
+     - 3
+     - ``make g1600-views`` into ``build/g1600/views``
+     - ``views/laoag_sidx_1600.lef``, ``views/laoag_sidx_1600_pins.csv``
 
-Releases 1.3, 1.2, 1.1 and 1.0 stay buildable. The 1.2 sources are unchanged,
-so ``make`` still builds the 1.2 database and its views into
-``build/views``, and 1.1 and 1.0 rebuild from their own commits (58add71
-and c1bba62), and release 1.3 from commit 7bd18e5. Release 1.4 builds
-both grades from one commit.
+Both abstracts and pin orders equal release 1.2's (``views/laoag_sidx.lef``
+and ``views/laoag_sidx_pins.csv``) apart from their first line
+(``make g1450-abstract g1600-abstract``). ``make`` still builds the release
+1.2 database, ``laoag_sidx``, into ``build/views``. It is version 1 and is
+not handed over.
 
-Release 1.4: the 1.6 GHz grade
-==============================
+Software sees the versions by ID. Version 2 keeps the special-purpose
+labels 0 to 15 out of the tables: such an active label never selects an
+entry, and a continuing second entry whose stored binding label is below 16
+ends the pass as INVALID, so software should store no such label. Version 3
+adds result 5, EXPIRED, for a descriptor whose active TTL is 0 or 1
+(interface specification, section Changes in release 1.5). Both grades read
+STATUS.core_reset as 1 from the first access that sees the core in reset,
+and load zeros into ``TREAD0`` to ``TREAD4`` for a table read with neither
+select, as the interface specification gives. Layouts of releases 1.3 to
+1.5 do neither.
 
-Release 1.4 adds the grade ``laoag_sidx_1600``, the function of release 1.3
-at 625 ps (1.6 GHz) at SS (design specification, section Release 1.4). It
-drops in for the 1.45 GHz block. The die, the pins with their edges,
-layers, positions and order, the macro places and orientations, and the
-supply straps with their feed points are 1.3's, so
-``views/laoag_sidx_1600.lef`` and ``views/laoag_sidx_1600_pins.csv`` equal
-``views/laoag_sidx_eco1.lef`` and ``views/laoag_sidx_eco1_pins.csv`` apart
-from their first line (``make g1600-abstract``), and the macro placement
-script is the same file. Software sees release 1.3's registers, ID
-included, and the header editor sees 1.3's behaviour at every port, with
-the latencies of 3, 7 and 11 cycles in core clock cycles.
-
-Chip integration takes four views anew from ``make g1600-views``, which
-writes them into ``build/g1600/views`` under the same file names as
-``make views``: the GDS, the netlist, the SPEF and the timing models at SS
-and FF. Nothing else changes on the chip side, apart from the chip's own
-clock definition for ``clk``. The SDC views of the grade carry the 625 ps
-period and otherwise the 1.45 GHz grade's constraints.
-
-The port budgets are the same in picoseconds (250 ps each way on ``lkp_``,
-310 ps each way on ``hdr_``, 5 ns on APB), so at 625 ps the block keeps
-355 ps of each ``lkp_`` cycle and 295 ps of each ``hdr_`` cycle. The clock
-tree is built anew for the new netlist, so the chip balances ``clk``
-against the insertion delay of the grade's timing models.
+The port budgets are the same in picoseconds on both grades (250 ps each way
+on ``lkp_``, 310 ps each way on ``hdr_``, 5 ns on APB), so at 625 ps the
+block keeps 355 ps of each ``lkp_`` cycle and 295 ps of each ``hdr_`` cycle.
+Each grade has its own clock tree, so the chip balances ``clk`` against the
+insertion delay of the grade's timing models. The SDC views of the 1.6 GHz
+grade carry the 625 ps period and otherwise the 1.45 GHz constraints.
 
 .. list-table:: Clock insertion delay of the 1.6 GHz grade, func
    :header-rows: 1
@@ -685,81 +674,37 @@ against the insertion delay of the grade's timing models.
      - Mean at the registers
    * - ``clk``
      - SS
-     - 340.6 to 451.4 ps
-     - 384.8 ps
+     - 372.0 to 496.3 ps
+     - 412.9 ps
    * - ``clk``
      - FF
-     - 189.3 to 255.3 ps
-     - 215.5 ps
+     - 202.7 to 273.3 ps
+     - 230.0 ps
    * - ``pclk``
      - SS
-     - 205.4 to 251.2 ps
-     - 234.8 ps
+     - 206.8 to 247.3 ps
+     - 232.7 ps
    * - ``pclk``
      - FF
-     - 112.3 to 137.0 ps
-     - 129.0 ps
+     - 117.8 to 140.0 ps
+     - 132.7 ps
 
-In shift, ``clk`` has the same range, and its mean at the registers is
-384.9 ps at SS and 215.7 ps at FF.
+The static IR drop of the 1.6 GHz grade is judged with 3.32 mW for each SEG
+macro and 1.33 mW for each ADJ macro, since the SRAMs' power grows with the
+clock, and reads 0.61% (estimate). Its power at the workload is
+132.1 mW at TT (estimate), against 122.6 mW for the 1.45 GHz grade.
 
-The static IR drop of the grade is judged with 3.32 mW for each SEG macro
-and 1.33 mW for each ADJ macro, since the SRAMs' power grows with the
-clock. It reads 0.61% (estimate). The grade's power at the workload is
-132.1 mW at TT (estimate), of which 107.5 mW in the SRAMs, 12.4 mW
-sequential, 6.5 mW combinational and 5.8 mW in the clock tree, against
-123.0 mW for release 1.3 at 1.45 GHz.
+The 1.6 GHz grade holds a field of spare cells for later fixes in metal: 70
+groups of 16 SLVT cells on a grid of about 20 um over the centre band, every
+standard cell within 14.1 um of a group, none of them used. They
+hold no flop, so such a fix can add logic that needs no new state. A chip
+team that plans a metal fix of its own needs the routing blockages over the
+spares' inputs, which the DEF carries, and must route new wires with every
+other net held, as ``flow/eco2.tcl`` did for ECO 2 in release 1.5.
 
-Release 1.5: spares and ECO 2
-=============================
-
-Release 1.5 lays the 1.6 GHz grade out again with a field of spare cells and
-then makes ECO 2 on it in metal only (design specification, section Release
-1.5). Both drop in for 1.4: the die, pins, macro places, supply straps and
-their feed points do not change, the clock tree of the grade with spares is
-built anew (``clk`` at SS 349.7 to 467.3 ps over all sinks, mean 386.2 ps at
-the registers; at FF 191.8 to 259.8 ps, mean 215.8 ps) and ECO 2 keeps it
-wire for wire, and ``views/laoag_sidx_1600.lef``,
-``views/laoag_sidx_1600_eco2.lef`` and their pin orders equal 1.3's apart
-from their first line.
-
-.. list-table:: What chip integration takes
-   :header-rows: 1
-   :widths: 30 25 45
-
-   * - Block
-     - Version (ID[15:8])
-     - Views
-   * - ``laoag_sidx_1600`` with spares
-     - 2
-     - ``make g1600-views`` into ``build/g1600/views``
-   * - ``laoag_sidx_1600_eco2``
-     - 3
-     - ``make eco2-views`` into ``build/eco2/views``
-
-For version 3, chip integration takes the GDS, netlist, SPEF and timing
-models of ``build/eco2/views`` under the same file names as the other
-grades. The layout is the 1.6 GHz layout with spares, changed on M1 to M6
-and V1 to V5 alone: a chip that has taped out the grade with spares needs
-those 11 masks anew, and keeps every base layer, V6, M7 and above. The
-clock tree is untouched, so the timing models' clock insertion delay is the
-grade's.
-
-The spare field is 70 groups of 16 SLVT cells on a grid of about 20 um over
-the centre band, every standard cell within 14.1 um of a group. ECO 2 uses
-165 of the 1,120 cells. The rest stay for later fixes of the same kind, in
-logic that needs no new state, since the field holds no flop. A chip team
-that plans a metal fix of its own needs the routing blockages over the
-unused spares' inputs, which the DEF carries, and must route new wires with
-every other net held, as ``flow/eco2.tcl`` does.
-
-Both layouts miss setup at SS (``signoff/pending``): the grade with spares by
-2.5 ps on ``hdr_ready[0]`` into lane 0's output buffer, and ECO 2 by 45.3 ps
-on the patch's path into lane 1's request count. At SS the grade with spares
-meets a period of 628 ps (1.59 GHz) and ECO 2 one of 671 ps (1.49 GHz); the
-timing models carry those paths. Hold at FF is +1.7 ps with spares and +0.6 ps
-after ECO 2, so a chip build that times hold across the block boundary has
-almost nothing of the block's to spend.
+Releases 1.0 to 1.5 rebuild from their own commits: 1.0 from c1bba62, 1.1
+from 58add71, 1.2 from 1a39320, 1.3 from 7bd18e5, 1.4 from 72b63ca, and the
+layouts of 1.5 with ECO 2 from 8971993.
 
 Status
 ======
