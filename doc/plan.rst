@@ -1779,6 +1779,9 @@ run reads and writes STATUS back to back through eight core resets, so that
 a read and a write of 1 complete at each of edges 1 to 8 after both the fall
 and the rise of ``rst_n``, and judges each access by the edge at which it
 completes. The table run makes 128 reads with neither select while the lanes
-read every bank at 70% of cycles, and reads with one select beside them.
+read every bank at 70% of cycles, and reads with one select beside them. It
+then reads each bank 32 times with neither select while one lane reads that
+bank every five or six cycles, so that the bank is often idle around a
+command that follows a lane read closely.
 ``make fix-cross`` runs both on each grade's RTL without the fixes, where the
 new checks alone fail, and with them, where every run passes.

@@ -1,21 +1,24 @@
 --- a/tb/sidx_tb_runs.svh
 +++ b/tb/sidx_tb_runs.svh
-@@ -644,6 +644,7 @@
+@@ -644,6 +644,10 @@
      int old_only;
      int new_only;
      int boundary;
 +    int entry_bank;
++    int sparse_lane;
++    int label;
++    bit reads_done;
  
      // entries in every bank, the first and last rows included
      indices = '{0, 1, 4095, 4080, 17, 2222, 3071, 1234};
-@@ -740,6 +741,29 @@
+@@ -740,6 +744,76 @@
        end
        check_ranges_in_force("after mid-traffic commit");
      end
 +
 +    // table reads with one select or none while the lanes read every bank
-+    // A read with neither select must load zeros, never the word that a lane read from the command's
-+    // bank in the cycle before.
++    // A read with neither select must load zeros, never a word that a lane read from the command's
++    // bank shortly before.
 +    program_ranges(old_global, old_local);
 +    for (int k = 0; k < 16; k++) begin
 +      bank_labels[k].delete();
@@ -35,10 +38,57 @@
 +      end
 +    end
 +    drain("table reads against lane reads");
++
++    // table reads with neither select, bank by bank
++    // Only one lane reads the command's bank, once every five or six cycles, while the others keep to
++    // the other banks. Many table reads then meet an idle bank shortly after a lane read, which random
++    // banks give only rarely.
++    for (int bank = 0; bank < 16; bank++) begin
++      sparse_lane = bank % LANES;
++      for (int lane = 0; lane < LANES; lane++) begin
++        lane_labels[lane].delete();
++        for (int k = 0; k < 16; k++) begin
++          if (k != bank) begin
++            lane_labels[lane].push_back(16000 + k);
++            lane_labels[lane].push_back(50000 + k);
++          end
++        end
++      end
++      set_traffic(GEN_LIST, 70, READY_ON, 100);
++      generator[sparse_lane] = GEN_OFF;
++      reads_done = 1'b0;
++      fork
++        begin
++          while (!reads_done) begin
++            if (source_queue[sparse_lane].size() == 0) begin
++              label = bank_labels[bank][random_below(2)];
++              send(sparse_lane, make_desc(sparse_lane, label, pick_count(sparse_lane), 3'd0), -1);
++            end
++            wait_cycles(5 + random_below(2));
++          end
++        end
++        begin
++          for (int read = 0; read < 32; read++) begin
++            check_entry(16 * random_below(256) + bank, 1'b0, 1'b0,
++                        "table read with neither select against lane reads of its bank");
++            if (read == 15) begin
++              check_entry(chance(50) ? bank : 2048 + bank, 1'b1, 1'b0,
++                          "table read of SEG alone against lane reads of its bank");
++            end
++            if (read == 31) begin
++              check_entry(chance(50) ? bank : 2048 + bank, 1'b0, 1'b1,
++                          "table read of ADJ alone against lane reads of its bank");
++            end
++          end
++          reads_done = 1'b1;
++        end
++      join
++    end
++    drain("table reads against lane reads of one bank");
      check_counters("tables");
    endtask
  
-@@ -1482,6 +1506,182 @@
+@@ -1482,6 +1556,182 @@
    endtask
  
    // ======================================================================
@@ -221,7 +271,7 @@
    // In scan mode with scan_en low the APB registers run on clk, and both reset pins act on the logic
    // with no synchronizer delay. Pin changes are placed a quarter period after a falling edge of clk.
    // The handshake is given 10 pclk cycles to return to idle, and the mode then changes while clk and
-@@ -1834,7 +2034,10 @@
+@@ -1834,7 +2084,10 @@
        "stalls": run_stalls();
        "contention": run_contention();
        "registers": run_registers();

@@ -38,8 +38,8 @@ fi
 # Message prefixes of the new checks, by run
 new_checks=(
   "reset_core	^STATUS around a core reset[:,] "
-  "tables	^table read with neither select against lane reads: "
-  "tables	^table read of (SEG|ADJ) alone against lane reads: "
+  "tables	^table read with neither select against lane reads( of its bank)?: "
+  "tables	^table read of (SEG|ADJ) alone against lane reads( of its bank)?: "
 )
 
 # field DESIGN EXPRESSION: one value or list of a design description
