@@ -438,7 +438,8 @@ context-equiv:
 # step takes a pinned share of the 15 cores. The checks of each layout start once it is built.
 CI_LOGS = $(BUILD)/ci
 CI_CORES = 6
-CI_BRANCHES = function gates layout early checks equiv g1450 g1450late g1600 g1600late
+CI_GRADE_CORES = 3
+CI_BRANCHES = function g1450function g1600function gates layout early checks equiv g1450 g1450late g1600 g1600late
 CI_FUNCTION = lock,design,bench,coverage,mutants
 CI_GRADE_FUNCTION = lock,design,bench
 CI_G1600_ABSTRACT = scripts/compare_abstract.sh views/$(TOP)_1600.lef views/$(TOP)_1600_pins.csv \
@@ -466,8 +467,12 @@ $(addprefix ci-,$(CI_BRANCHES)):
 
 ci-steps-function:
 	@$(call ci_step,function of laoag_sidx,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_FUNCTION) --out $(SIGNOFF_DIR)/ci_function)
-	@$(call ci_step,function of laoag_sidx_eco1,$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(CI_CORES) --only $(CI_GRADE_FUNCTION) --out $(SIGNOFF_DIR)/ci_g1450_function)
-	@$(call ci_step,function of laoag_sidx_1600,$(SIGNOFF) run signoff/$(TOP)_1600.toml -j $(CI_CORES) --only $(CI_GRADE_FUNCTION) --out $(SIGNOFF_DIR)/ci_g1600_function)
+
+ci-steps-g1450function:
+	@$(call ci_step,function of laoag_sidx_eco1,$(SIGNOFF) run signoff/$(TOP)_eco1.toml -j $(CI_GRADE_CORES) --only $(CI_GRADE_FUNCTION) --out $(SIGNOFF_DIR)/ci_g1450_function)
+
+ci-steps-g1600function:
+	@$(call ci_step,function of laoag_sidx_1600,$(SIGNOFF) run signoff/$(TOP)_1600.toml -j $(CI_GRADE_CORES) --only $(CI_GRADE_FUNCTION) --out $(SIGNOFF_DIR)/ci_g1600_function)
 
 ci-steps-gates:
 	@$(call ci_step,slot gates,$(MAKE) slot-gates)
