@@ -280,7 +280,7 @@ testbench run or the layout run that covers it.
        and adjacency allocations, the second entry's invalid term and ID
        bits [15:8]. The range hits and the index select are unchanged, and
        the ECO record lists each register whose next state changed.
-     - ``make eco1-equiv``, and the sign-off's equivalence check of
+     - ``make eco1-equiv`` (at commit 8971993), and the sign-off's equivalence check of
        laoag_sidx_eco1
    * - R23
      - The locked bench expects ID 0x51D0_0100 + LANES and label 0 to give
@@ -424,7 +424,7 @@ testbench run or the layout run that covers it.
        step on, removed by the ECO only over the spares it uses. Clock
        nets are never freed, freed neighbour nets are named and counted,
        and an own check sees every clock net's wiring unchanged.
-     - the ECO stage's router figures and ``make eco2-clock-wiring`` with
+     - the ECO stage's router figures and ``make eco2-clock-wiring`` (at commit 8971993) with
        its failing copy
    * - R36
      - ECO 2 had no targets of its own, so a run that routes thousands of
@@ -443,7 +443,7 @@ testbench run or the layout run that covers it.
        standard cell within about 22 um of three groups, and the patch
        timed before the first routed run with each new net loaded as at
        least 22 um of wire.
-     - ``make g1600-spares`` (distances) and ``make eco2-plan``
+     - ``make g1600-spares`` (distances) and ``make eco2-plan`` (at commit 8971993)
    * - R38
      - The bench's random TTL spoils the bank-access figure under ECO 2: an
        expired probe among the latency run's single-entry probes leaves

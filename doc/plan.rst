@@ -1369,8 +1369,9 @@ recirculated passes, and reads of ID and of the INVALID counter.
 ``make eco1-cross`` runs the locked 1.2 testbench on the patched RTL, which
 must fail only at the changed checks, and the patched testbench on the 1.2
 RTL, which must fail at the new and changed checks. ``make eco1-equiv``
-proves the ECO netlist equal to the patched RTL, and ``make eco1-equiv-old``
-must find it different from the 1.2 RTL.
+proved the ECO netlist equal to the patched RTL, and ``make eco1-equiv-old``
+found it different from the 1.2 RTL. Both run at commit 8971993, since the
+1.45 GHz grade is now laid out whole (see Grades laid out whole).
 
 Release 1.4: the 1.6 GHz grade
 ==============================

@@ -371,3 +371,27 @@ those figures are estimates.
      - 0
      - 0 markers
      - 0 cells added, 165 spares used, 356 nets routed again
+   * - ``fixes.rst``, 1.6 GHz grade with the fixes, first layout (commit 576f204)
+     - whole sign-off of ``laoag_sidx_1600``, not recorded
+     - +8.9
+     - 0
+     - -0.3 (FF)
+     - 0
+     - 3 routing faults
+     - 14,826 um2 of cells
+   * - ``fixes.rst``, 1.45 GHz grade with the fixes (layout commit 65a9368)
+     - whole sign-off of ``laoag_sidx_eco1``
+     - +25.0
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0 markers
+     - 14,626 um2 of cells
+   * - ``fixes.rst``, 1.6 GHz grade with the fixes, hold aim and blockages cut around every wire (layout commit f2fd469)
+     - whole sign-off of ``laoag_sidx_1600``
+     - +11.1
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0 markers
+     - 14,826 um2 of cells
