@@ -51,7 +51,7 @@ Both columns come from the whole sign-offs above and the project's own checks on
 
 Closed: the two defects, mended in `eco/fix/rtl.patch` on top of each grade's function patches (design specification, section Grades laid out whole), with the bench of the fixes in `eco/fix/tb.patch`, whose new checks alone fail on both grades' RTL without the fixes and pass with them (`make fix-cross`); both grades laid out whole from their own copies (`make g1450-layout`, `make g1600-layout`) on the fixed outline, with views whose abstract and pin order equal release 1.2's, proofs of both last netlists against their RTL, and whole sign-offs that pass; the 1.6 GHz grade's setup miss of release 1.5 (now +11.1 ps at SS) and its thin hold (now +3.2 ps at FF, from a last repair round that aims for 5 ps); the documents corrected for the port edges at a core reset, an access held through an APB reset, the full-rate mix and the reuse of an old first entry. signoff/pending is empty.
 
-Open: the release run from a fresh clone for this state. CI (`.ci/run` on a fresh clone of f55ff53, env -i, empty HOME) passed in 46.0 minutes while the bench checks of both grades and a sign-off run shared the machine, over the 30 minutes aimed at; its longest branch was the function checks of the three configurations, one after another (42.3 minutes). CI now runs the function checks of all three configurations (coverage and mutants for `laoag_sidx` alone), the clock-gate checks, the delayed copies and the bench of the fixes on the copies without them, the 1.2 flow at full size through the ECO stage with its early sign-off, own checks and proof with broken copies, the 1.45 GHz grade's flow with its routed-database check, early sign-off and proof, and the 1.6 GHz grade's flow with spares with its constraints check, abstract comparisons, routed-database check, spare check with its failing copy, early sign-off and proof. It leaves to `make signoff`: the whole sign-offs, coverage and mutants of the grades' copies, the views, the other own checks of the grades and the cross runs of the patches.
+Open: the release run from a fresh clone for this state. CI (`.ci/run` on a fresh clone of 7e91db4, env -i, empty HOME, the machine otherwise idle) passed in 37.2 minutes, over the 30 minutes aimed at. Its longest chain is the 1.6 GHz grade's layout (20.4 minutes) and then its early sign-off (14.4 minutes, 13.7 of them in the exceptions check, while the two other early sign-offs ran beside it); the three function branches took 11 to 15 minutes side by side. An earlier CI run on f55ff53, with the function checks one after another and other sign-off runs on the machine, passed in 46.0 minutes. CI now runs the function checks of all three configurations (coverage and mutants for `laoag_sidx` alone), the clock-gate checks, the delayed copies and the bench of the fixes on the copies without them, the 1.2 flow at full size through the ECO stage with its early sign-off, own checks and proof with broken copies, the 1.45 GHz grade's flow with its routed-database check, early sign-off and proof, and the 1.6 GHz grade's flow with spares with its constraints check, abstract comparisons, routed-database check, spare check with its failing copy, early sign-off and proof. It leaves to `make signoff`: the whole sign-offs, coverage and mutants of the grades' copies, the views, the other own checks of the grades and the cross runs of the patches.
 
 Known weaknesses:
 - Hold at FF is thin on the 1.6 GHz grade: +3.2 ps from `u_core_regs.tbl_wdata[144]` into bank 3's ADJ macro, a path into an SRAM with typical-only views, so the figure is an estimate. The grade's last repair round aims for 5 ps of hold because the sign-off refers each port budget to a register of its own choice, which put a scan input's hold 2.9 ps below the flow's figure on the first layout (runs/fixes.rst).
